@@ -1,0 +1,380 @@
+Interface
+=========
+
+This document gives what is seen at the ports and registers of ``hiu_top`` and
+of the bank partition ``hiu_bank``, and the outcome of every case where two
+requests meet on one region, slot or resource. It is the reference for the
+testbench and the reference model.
+
+Parameters
+----------
+
+========== ======= ==============================================================
+name       value   meaning
+========== ======= ==============================================================
+REGIONS    64      import regions per bank, set after the first synthesis (48 to 96)
+RB         6       ``$clog2(REGIONS)``, the width of every region field
+RING_W     46      width of a ring message
+BANK_CHAINS 6      scan chains of one bank (0 to 3 on ``core_clk``, 4 and 5 on ``ring_clk``)
+TOP_CHAINS 8       scan chains of the top's own logic (0 to 6 on ``core_clk``, 7 on ``ring_clk``)
+SCAN_W     56      ``8 * BANK_CHAINS + TOP_CHAINS``, top scan port width
+========== ======= ==============================================================
+
+Link records
+------------
+
+A link record is 144 bits.
+
+========= ========= ==========================================================
+bits      field     meaning
+========= ========= ==========================================================
+143       kind      0 position, 1 count
+142:138   source    sender's offset, ``(dx+1)*9 + (dy+1)*3 + (dz+1)``; 13 is illegal
+137:135   subbox    sub-box of the sending box
+134:128   seq       sequence number within the sub-box, from 0 in every step
+127:96    x         position, 32-bit two's complement fixed point
+95:64     y
+63:32     z
+31:8      atom      atom ID
+7:0       type      atom type
+12:0      count     in a count record, the total N of the sub-box's position records
+========= ========= ==========================================================
+
+The import key is ``{source, subbox}`` (8 bits). A position record goes to bank
+``seq[2:0]``. For a count N, bank b expects ``N/8 + (b < N%8)`` records
+(integer division). In a count record, payload bits 127:13 are ignored.
+
+The bank stores the 128-bit payload with the coordinates moved into this node's
+frame: ``x + dx*Lx``, ``y + dy*Ly``, ``z + dz*Lz``, each modulo 2^32, where the
+box lengths Lx, Ly and Lz are ring registers of the bank. Atom and type are
+stored unchanged. A record from source 22 (dx = +1, dy = dz = 0) with
+``x = 0.1*Lx`` is stored with ``x = 1.1*Lx``.
+
+Top-level ports (``hiu_top``)
+-----------------------------
+
+All ports but the ring and scan ports are on ``core_clk``. A transfer takes
+place on a rising edge where valid and ready are both high.
+
+======================= ===== =========== ====================================
+port                    dir   width       meaning
+======================= ===== =========== ====================================
+core_clk                in    1           core clock, 960 MHz (A0), 1.0 GHz (B0)
+ring_clk                in    1           register ring clock, 250 MHz, asynchronous
+core_rst_n              in    1           core reset, active low, asynchronous assertion
+ring_rst_n              in    1           ring reset, active low, asynchronous assertion
+link{p}_valid           in    1           p = 0..5, record offered
+link{p}_data            in    144         the record
+link{p}_ready           out   1           register output; the port accepts a record
+rd{b}_req_valid         in    1           b = 0..7, read request for bank b
+rd{b}_req_slot          in    10          slot to read
+rd{b}_req_ready         out   1           the bank accepts a read request
+rd{b}_data_valid        out   1           read data returned (no back-pressure)
+rd{b}_data              out   128         the stored position
+rel_valid               out   1           a complete region is offered
+rel_region              out   RB          its region
+rel_count               out   13          its count N
+rel_ready               in    1           the scheduler takes the offered region
+rel_free_valid          in    1           the scheduler frees a region
+rel_free_region         in    RB          the freed region
+rel_free_ready          out   1           register output; the free is accepted
+ring_in_valid           in    1           ring message in (``ring_clk``)
+ring_in_data            in    RING_W
+ring_in_ready           out   1           register output
+ring_out_valid          out   1           ring message out (``ring_clk``)
+ring_out_data           out   RING_W
+ring_out_ready          in    1
+scan_en                 in    1           scan shift enable, 0 in functional mode
+scan_in                 in    SCAN_W      chain inputs
+scan_out                out   SCAN_W      chain outputs
+======================= ===== =========== ====================================
+
+Read data for bank b leaves exactly 3 cycles after the request is accepted
+(request accepted at edge t, ``rd{b}_data_valid`` high after edge t+3), or 4
+cycles when a waiting write displaces the read. Read data keeps request order.
+
+Bank ports (``hiu_bank``)
+-------------------------
+
+The top connects them as follows. ``core_reset`` and ``ring_reset`` are active
+high and synchronous to their clocks.
+
+======================= ===== =========== ====================================
+port                    dir   width       meaning
+======================= ===== =========== ====================================
+core_clk, ring_clk      in    1
+core_reset              in    1           synchronous core reset, active high
+ring_reset              in    1           synchronous ring reset, active high
+wr_valid                in    1           a position record from the crossbar
+wr_data                 in    136         ``{source, subbox, payload}``, link bits 142:135 and 127:0
+wr_credit               out   1           one ingress-queue entry freed (a pulse per pop)
+cnt_valid               in    1           a count for one region
+cnt_region              in    RB
+cnt_share               in    11          this bank's expected share
+clr_valid               in    1           clear a region's counters (from a free)
+clr_region              in    RB
+done                    out   REGIONS     register outputs; ``done[r]`` region r complete in this bank
+map_ready               out   1           the bank's ``map_valid`` as synchronized into ``core_clk``
+rd_req_valid            in    1
+rd_req_slot             in    10
+rd_req_ready            out   1           register output, low in reset
+rd_data_valid           out   1
+rd_data                 out   128
+ring_in_valid           in    1           ``ring_clk``
+ring_in_data            in    RING_W
+ring_in_ready           out   1           register output, low in reset
+ring_out_valid          out   1
+ring_out_data           out   RING_W
+ring_out_ready          in    1
+scan_en                 in    1
+scan_in                 in    BANK_CHAINS
+scan_out                out   BANK_CHAINS
+======================= ===== =========== ====================================
+
+``wr_valid`` is never high without a credit: the crossbar starts each bank with
+8 credits, spends one per record and gets one back with each ``wr_credit``
+pulse. A bank never refuses a count or a clear.
+
+Scan ports stand in the RTL. There, ``scan_out`` is driven low and ``scan_en``
+and ``scan_in`` are unread; the chains are stitched after placement.
+
+Resets
+------
+
+Each reset input is asserted asynchronously and released through one
+synchronizer at the top. The synchronized reset reaches the top's own logic
+and all eight banks through the same number of register stages, so every part
+of one domain leaves reset on the same ``core_clk`` (or ``ring_clk``) edge.
+Assert a reset for at least 8 cycles of its clock.
+
+Every ready output of a domain (``link{p}_ready``, ``rd{b}_req_ready``,
+``rel_free_ready`` for the core, ``ring_in_ready`` for the ring) is low from
+the first rising edge at which its reset is seen low, and stays low until the
+domain has left reset. ``rel_valid``, ``rd{b}_data_valid`` and
+``ring_out_valid`` are low in reset.
+
+======================= ======================================================
+event                   outcome
+======================= ======================================================
+core reset alone        Empties the link buffers, crossbar, ingress queues,
+                        pipelines, write buffers and read port. Clears every
+                        arrival and expected count, ``done`` flag, stored N,
+                        count-seen bit, release state and core-side error bit.
+                        Keeps the region maps, key tables, box lengths and
+                        ``map_valid``. SRAM contents are kept.
+ring reset alone        Clears ``map_valid`` at every node and the ring's message
+                        registers. Map entries, key tables and box lengths keep
+                        their values. The core sees ``map_valid`` fall within
+                        3 core cycles, and ``link{p}_ready`` falls with it.
+                        Records already past the link ports finish with the old
+                        map.
+======================= ======================================================
+
+After a core reset in the middle of a step, the regions of that step cannot
+complete. The router and the senders must discard every record and count of
+the interrupted step, and the scheduler every region that it holds, before the
+core reset is released. The node then restarts the step from the beginning.
+A leftover record of the interrupted step that is sent after the reset is
+counted as a new one, so its region can be released with wrong positions.
+
+Region map, key table and ``map_valid``
+---------------------------------------
+
+Map entries, box lengths and key tables have no reset, so they power up with
+unknown contents. Before ``map_valid`` is first set, software must write every
+entry of every table (eight bank maps and the top's key table), the unused ones
+with valid 0. An entry matches a record when it is valid and its key equals the
+record's key. At most one valid entry of a table may hold a given key; with two,
+the outcome is undefined.
+
+Software changes map entries and box lengths only while ``map_valid`` of that
+node is 0 and after the node's status register shows lookups stopped. While the
+top's or any bank's synchronized ``map_valid`` is 0, every ``link{p}_ready`` is
+low. A record or count already accepted when ``map_valid`` falls completes
+with the old map.
+
+Position path in a bank
+-----------------------
+
+One position record per cycle enters the bank's pipeline:
+
+1. The ingress queue (8 entries) holds it. Each pop gives one ``wr_credit``.
+2. The region map finds the valid entry whose key matches. No match is a key
+   miss. The coordinates are moved by the box lengths.
+3. The counter stage reads region r's arrival count a, expected count e,
+   expected-valid bit ev and ``done[r]``, and in the same cycle decides, counts,
+   compares and writes back. The slot is ``base + a`` (a before the
+   increment).
+4. The record waits in the write buffer of SRAM ``slot[1:0]`` and is written at
+   word ``slot[9:2]``.
+
+A record is dropped, without counting or writing, and an error bit is set, in
+these cases, checked in this order:
+
+=============== ==============================================================
+error           case
+=============== ==============================================================
+key_miss        no valid map entry has the record's key
+slot_limit      ``base + a >= limit`` (checked whether or not the count is known)
+over_count      ev is 1 and ``a >= e`` after this cycle's clear and count
+=============== ==============================================================
+
+Counter stage collisions
+------------------------
+
+In one cycle a bank can get, for one region r, a clear (``clr_valid``), a count
+(``cnt_valid``) and a record arrival from the map stage. They are applied in
+this order, each to the result of the one before:
+
+1. Clear: a = 0, e = 0, ev = 0, ``done[r]`` = 0.
+2. Count: e = share, ev = 1. If the arrival count, with a clear already
+   applied, is greater than the share, ``over_count`` is set.
+3. Arrival: dropped if it is a key miss, a slot-limit error or an over-count,
+   else a = a + 1.
+
+``done[r]`` after the cycle is ``ev and a == e``. So a clear with an arrival
+counts the arrival as the first record of the next step, and a count with an
+arrival compares the arrival with the new count. A count of share 0 sets
+``done[r]`` at once. A count below the arrivals already taken sets
+``over_count`` and leaves ``done[r]`` low, so the region is never released.
+
+=========================== ===================================================
+cycle holds                 outcome for region r
+=========================== ===================================================
+arrival                     a+1 if it passes the checks; done if a+1 == e and ev
+count                       e = share, ev = 1; over_count if a > share; done if a == share
+clear                       all zero
+count and arrival           count first, then the arrival is checked against it
+clear and arrival           arrival counted from zero (a = 1)
+clear and count             counters zero, then e = share, ev = 1
+clear, count and arrival    zero, count, then arrival
+=========================== ===================================================
+
+Write buffers and reads in a bank
+---------------------------------
+
+Each SRAM has a one-entry write buffer. In each cycle an SRAM does a read or a
+write. A read has priority, but a write that has waited two cycles takes the
+SRAM, and the read that it displaces finishes one cycle later. The pipeline
+stalls only while the write buffer of the next record's SRAM is full.
+
+The slot that a record takes inside its region is free. The records of one
+region in one bank fill slots ``base`` to ``base + share - 1`` in the order in
+which they reach the counter stage, and the crossbar does not fix that order,
+so a checker compares a region's slots as a set.
+
+A read whose slot equals the slot in a write buffer returns the buffer's data.
+A read of a slot whose record is still ahead of the write buffer returns the
+SRAM's earlier contents; the scheduler reads only released regions, whose
+records have all been written.
+
+``rd_req_ready`` can fall for one cycle when a displaced read holds the read
+pipeline.
+
+Release and free
+----------------
+
+A region is idle, released or clearing in the top's release unit.
+
+1. An idle region is complete when all eight banks' ``done[r]`` are 1. The
+   release unit offers one complete region at a time, round robin from the
+   last one offered, on ``rel_valid``, ``rel_region`` and ``rel_count`` (the N
+   of its count record), and holds them until ``rel_ready``. The region is
+   then released.
+2. ``rel_free_valid`` for a released region clears the region at every bank
+   (``clr_valid``) and in the count unit, and the region becomes clearing.
+3. A clearing region returns to idle once every bank's ``done[r]`` has been
+   seen low since the free.
+
+The order in which complete regions are offered is free, and no region waits
+longer than REGIONS offers.
+
+A free of a region that is not released (idle, clearing, or offered and not yet
+taken) sets ``free_unexpected`` and changes nothing. ``rel_free_ready`` is 1
+except in reset.
+
+Input rule: no record or count of step k+1 for a region reaches a link port
+earlier than 16 cycles after the rising edge at which that region's step-k free
+was accepted. A free reaches every bank's counters within 6 cycles. A record
+that breaks the rule and reaches its bank before the clear is an over-count,
+dropped and flagged, and changes no slot.
+
+Counts at the top
+-----------------
+
+The count unit takes at most one count record per cycle from the link buffers,
+round robin over the ports. It looks the key up in the top's key table, stores
+N for the region and sends each bank its share. A count record is dropped and
+an error bit of the top is set when:
+
+=================== ==========================================================
+error               case
+=================== ==========================================================
+count_key_miss      no valid key-table entry has the record's key
+count_duplicate     the region already has a count in this step (since its last
+                    free or core reset), or the region is not idle
+=================== ==========================================================
+
+Record and count orders are free: a count may arrive before, between or after
+its records, on any port.
+
+Register ring
+-------------
+
+The ring is a chain of registers on ``ring_clk``: top, banks 4, 5, 6, 7, 3, 2,
+1, 0, and back to the top, which drives ``ring_out``. Every hop has valid and
+ready, and ready is a register output. A message is RING_W bits:
+
+========= ======== ============================================================
+bits      field    meaning
+========= ======== ============================================================
+45        write    1 write, 0 read
+44        done     set by the node that carried out the access
+43:40     node     0 to 7 bank b, 8 top; others address no node
+39:32     address  register address in the node
+31:0      data     write data, or read data once done
+========= ======== ============================================================
+
+A node carries out a message addressed to it whose done bit is 0, sets done and
+passes it on; it passes every other message unchanged. Messages leave in the
+order in which they entered. A message that comes back with done 0 had no
+owner, or an address that the node does not have (a write there changes
+nothing). The ring passes a message at most every second ``ring_clk`` cycle at
+each hop.
+
+Bank registers
+~~~~~~~~~~~~~~
+
+============== ======== =======================================================
+address        access   content
+============== ======== =======================================================
+0x00 + r       RW       map entry r (r < REGIONS): bit 31 valid, 28:21 key,
+                        20:10 slot limit (0 to 1024), 9:0 slot base
+0x80           RW       Lx
+0x81           RW       Ly
+0x82           RW       Lz
+0x90           RW       bit 0 ``map_valid``; cleared by a ring reset
+0x91           RO       bit 0 lookups active (the core's synchronized ``map_valid``, seen again in ``ring_clk``)
+0x92           RO/W     sticky errors: bit 0 key_miss, 1 over_count, 2 slot_limit;
+                        a write of any value clears all three
+============== ======== =======================================================
+
+Unlisted bits read 0. A write to bits that do not exist changes nothing.
+
+Top registers (node 8)
+~~~~~~~~~~~~~~~~~~~~~~
+
+============== ======== =======================================================
+address        access   content
+============== ======== =======================================================
+0x00 + r       RW       key-table entry r: bit 31 valid, 28:21 key
+0x90           RW       bit 0 ``map_valid``; cleared by a ring reset
+0x91           RO       bit 0 lookups active
+0x92           RO/W     sticky errors: bit 0 count_key_miss, 1 count_duplicate,
+                        2 free_unexpected; a write of any value clears all three
+============== ======== =======================================================
+
+Error bits are set on ``core_clk`` and read through synchronizers, so a read
+shows an error at most 3 ``ring_clk`` cycles after it was set. A clear by the
+ring reaches the core within 3 core cycles; an error of the same cycle may be
+lost. A core reset clears the error bits.
