@@ -1,0 +1,16 @@
+# Tool commands for the flow. Only this folder names the tools.
+
+THREADS ?= 8
+
+# synthesis
+SYNTH ?= gatesyn
+
+# placement and routing (takes OpenROAD's command line and Tcl)
+PNR ?= laypnr
+PNR_RUN = $(PNR) -exit -no_init -threads $(THREADS)
+
+# simulation
+SIM ?= poppy
+
+# equivalence
+EQUIV ?= eqcheck
