@@ -4,6 +4,8 @@ SHELL := /bin/bash
 BUILD ?= build
 
 include tools/tools.mk
+-include flow/flow.mk
+-include model/murphi/model.mk
 
 .PHONY: all
 all:

@@ -104,6 +104,7 @@ port                    dir   width       meaning
 ======================= ===== =========== ====================================
 core_clk, ring_clk      in    1
 core_reset              in    1           synchronous core reset, active high
+node_id                 in    3           static, the bank's number b (the top ties it)
 ring_reset              in    1           synchronous ring reset, active high
 wr_valid                in    1           a position record from the crossbar
 wr_data                 in    136         ``{source, subbox, payload}``, link bits 142:135 and 127:0
