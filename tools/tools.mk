@@ -14,3 +14,8 @@ SIM ?= poppy
 
 # equivalence
 EQUIV ?= eqcheck
+
+# per-step rules that hold tool options
+-include tools/synth.mk
+-include tools/equiv.mk
+-include tools/pnr.mk
