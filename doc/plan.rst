@@ -1,0 +1,317 @@
+Halo import unit: design plan
+=============================
+
+The halo import unit (HIU) takes in the atom positions that the neighbouring
+boxes of a 512-node torus send to this node, stores them in SRAM, counts them
+per import region and tells the force-pipeline scheduler when a region is
+complete. Each node has one HIU. It is built in ASAP7 as two levels: a bank
+partition ``hiu_bank``, hardened once and placed eight times, and the top level
+``hiu_top``, whose own logic sits in a horizontal spine between the two rows of
+banks. Version A0 closes at 960 MHz. Version B0 runs at 1.0 GHz after a timing
+ECO on the routed A0 databases.
+
+Ports, record formats, registers and the outcome of every collision are in
+:doc:`interface`. This document explains how the design works and why it is
+sized the way it is.
+
+Data flow
+---------
+
+Six link ports, one per torus direction, each deliver at most one 144-bit
+record per cycle from the router, which has already made the multicast
+copies. A position record carries x, y and z, the atom ID and type, the key of
+the sending sub-box (``{source, subbox}``) and a sequence number. A count record
+carries the total N of position records that one sub-box sends this step.
+
+A position record goes to bank ``seq[2:0]``. Because every sub-box numbers its
+records from 0 in every step, the eight banks share the records of a sub-box
+evenly, and bank b expects ``N/8 + (b < N%8)`` of them. For example, with
+N = 20 banks 0 to 3 expect 3 records and banks 4 to 7 expect 2.
+
+A region is one sub-box key mapped into the node's storage. Its life in one
+step is:
+
+1. Records and the region's count record arrive in any order, on any ports.
+2. Every bank counts its records against its share and raises ``done[r]`` when
+   they match.
+3. When all eight banks are done, the top offers the region to the scheduler
+   with N.
+4. The force pipelines read the region's slots through the eight read ports.
+5. The scheduler frees the region, which clears the counters at the top and in
+   every bank.
+
+The node sends nothing of step k+1 for a region until 16 cycles after the
+step-k free was accepted. This input rule keeps the next step's records out of
+slots that the force pipelines may still read, and it is what lets the free
+take a few cycles to reach the banks.
+
+Top level
+---------
+
+The top holds the link inputs, the crossbar, the count unit, the release unit,
+the top's node of the register ring and the reset synchronizers.
+
+Link inputs
+~~~~~~~~~~~
+
+Each port has a small buffer of records, so ``link{p}_ready`` is a register
+output. Position records leave the buffer out of order, because a port's
+records for different banks are independent; count records go to the count
+unit. Ready is low while either domain's reset is active or while the top's or
+any bank's synchronized ``map_valid`` is low.
+
+Crossbar
+~~~~~~~~
+
+Each cycle an allocator matches buffered records to banks, at most one record
+into each bank, and a one-hot AND-OR select of 136 bits fills a per-bank output
+register. The crossbar keeps eight credits for every bank, one per entry of the
+bank's ingress queue, and only grants a bank while it holds a credit.
+
+A plain six-by-eight switch that serves the head of each port loses throughput
+to head-of-line blocking. With two interleaved sub-boxes per port the six heads
+name on average ``8 * (1 - (7/8)^6) = 4.41`` different banks, and at the start
+of every step all six heads name bank 0. The buffer depth and the allocator are
+therefore sized with a cycle-level model of the workload (see
+`Crossbar sizing`_).
+
+Spine
+~~~~~
+
+The write buses to columns 2 and 3, the done flags from columns 0 and 1, and
+the count and clear buses have one register stage in the spine where the
+floorplan needs it. Every stage is counted in the latency table.
+
+Count unit
+~~~~~~~~~~
+
+The count unit takes at most one count record per cycle, round robin over the
+ports. It looks the key up in its own key table, a copy of the banks' keys held
+in ring registers, stores N for the region, and sends every bank its share on
+that bank's count bus. A bank writes a count into its counter stage in the
+cycle it arrives and never refuses one, so the count bus has no flow control.
+A second count for a region in one step is dropped and flagged at the top.
+
+Release unit
+~~~~~~~~~~~~
+
+Every region is idle, released or clearing. An idle region whose eight
+``done[r]`` flags are all set is complete, and the unit offers one complete
+region at a time on ``rel_valid``, ``rel_region`` and ``rel_count``, holding it
+until ``rel_ready``. A free from the scheduler sends a clear for the region to
+every bank and makes the region clearing. It goes back to idle only when every
+bank's ``done[r]`` has been seen low since the free, with one seen-low bit per
+bank and region. We use the seen-low bits instead of a single all-low sample
+because the done flags of different columns arrive with different delays: a
+single sample can miss the low window of one bank and leave the region stuck,
+or catch a stale high flag and release it twice.
+
+Bank partition
+--------------
+
+A bank takes one position record per cycle through a short pipeline.
+
+Ingress queue
+    Eight entries of 136 bits, written from the crossbar, with a bypass when
+    empty. Each pop returns a credit on ``wr_credit``.
+
+Region map
+    A REGIONS-entry associative table in ring registers. Each entry has a valid
+    bit, a key, a slot base and a slot limit. A lookup gives a one-hot region,
+    the base, the limit and a hit bit. The same stage moves the coordinates
+    into the node's frame by adding ``dx*Lx``, ``dy*Ly`` and ``dz*Lz``, where
+    dx, dy and dz come from the source code and the box lengths are ring
+    registers. A record from source 22, (+1, 0, 0), with ``x = 0.1*Lx`` in the
+    sender's frame, is stored with ``x = 1.1*Lx``.
+
+Counter stage
+    Per region an 11-bit arrival count, an 11-bit expected count, an
+    expected-valid bit and the done flag. Read, increment, compare and write
+    back happen in one cycle, so back-to-back records of one region never
+    stall. The record's slot is the base plus the count before the increment.
+    A count, an arrival and a clear can meet on one region in one cycle. They
+    are applied as clear, then count, then arrival, each on the result of the
+    one before.
+
+Write buffers and SRAMs
+    Four ``fakeram_256x128`` macros hold 1,024 positions. The SRAM is
+    ``slot[1:0]`` and the word ``slot[9:2]``, so consecutive slots of a region
+    fall in different macros. Each SRAM has a one-entry write buffer. Reads
+    have priority, but a write that has waited two cycles takes its SRAM for a
+    cycle and the read it displaces finishes a cycle later. Writes never
+    starve, and reads finish within four cycles.
+
+Read port
+    The request is registered at the bank edge, the SRAM is read in the next
+    cycle and a 4:1 select fills the output register, three cycles in all, or
+    four when a waiting write displaces the read. A read of a slot that sits in
+    a write buffer returns the buffer's data.
+
+Done flags and errors
+    ``done[r]`` is a register and drives the bank pin. A key miss, an arrival
+    over the expected count and a slot at or past the region's limit each set
+    a sticky error bit, readable on the ring, and drop the record without
+    counting or writing it. The limit check applies whether or not the count
+    has arrived, so a faulty sender cannot write into the next region.
+
+Latency
+-------
+
+Uncontended, counted in rising edges from the edge at which a link port
+accepts the record:
+
+===== =========================================== ==============================
+edge  position record                             count record
+===== =========================================== ==============================
+1     in the link input buffer                    in the link input buffer
+2     in the crossbar output register             in the count unit's share register
+3     in the spine register (columns 2 and 3)     in the spine register
+4     in the ingress queue                        in the bank's count register
+5     in the map register (4 with the bypass)     counted, ``done[r]`` set
+6     counted, ``done[r]`` set                    in the release input register
+7     in the release input register (8 after the  on ``rel_valid``
+      spine stage of columns 0 and 1)
+8, 9  on ``rel_valid``, ``rel_region``,
+      ``rel_count``
+===== =========================================== ==============================
+
+The requirement is at most 12 cycles from a region's last record at a link
+port to its release, and the plan needs 9 at worst. Read latency is 3 cycles, or
+4 when a waiting write displaces the read, against a limit of 4. A free reaches
+every bank's counters within 6 cycles (free input register, release unit, spine
+stage, bank count register), well inside the 16-cycle input rule.
+
+Memories
+--------
+
+The 32 SRAMs are the ASAP7 platform's ``fakeram_256x128`` (16.72 x 84.0 um,
+all pins on the left edge on M4, typical timing view only, no GDS). Each sits
+behind the wrapper ``hiu_sram_256x128``, the only module that names the macro.
+The platform's behavioural model ORs a write into the old word, so the project
+uses its own model with plain write semantics. Timing through the SRAMs
+carries a 10% derate because only a typical view exists, and every figure that
+rests on it is an estimate.
+
+Clocks, resets and modes
+------------------------
+
+========== =========== =============================== ==============
+clock      port        functional                      scan shift
+========== =========== =============================== ==============
+core clock core_clk    960 MHz (1.0416 ns), B0 1.0 GHz 100 MHz
+ring clock ring_clk    250 MHz, asynchronous to core   100 MHz
+========== =========== =============================== ==============
+
+The modes are ``func``, with ``scan_en`` held at 0, and ``shift``, with
+``scan_en`` a timed input and both clocks at 100 MHz. Setup uncertainty is
+30 ps and hold uncertainty 10 ps in both modes, and on-chip variation is 5% on
+cells and nets (10% on the SRAMs).
+
+Both resets are active low and asserted asynchronously. Each is released
+through one synchronizer at the top, and the synchronized reset reaches the
+top's own logic and the eight banks through the same number of register
+stages, so all parts of a domain leave reset on the same edge. A bank leaving
+reset a cycle before the top would lose the crossbar's first credit. Apart from
+the two synchronizers every flip-flop has a synchronous reset, because ASAP7
+has no scan flip-flop with an asynchronous reset. Every ready output is low
+from the edge at which its domain's reset is asserted, so no port takes a
+transfer while the logic behind it is in reset.
+
+A core reset alone empties the queues, counters, done flags, stored counts and
+release state, and keeps the region maps. A ring reset alone clears
+``map_valid`` and the ring's messages only. Map entries and box lengths have no
+reset, so a ring reset cannot change a map that the core is still using for the
+two or three core cycles before the synchronized ``map_valid`` falls. The core
+sees the map only through a two-flop synchronizer of ``map_valid``, and the
+register that captures a lookup is enabled by it, so the map crossing is a
+qualified one.
+
+Because the map entries have no reset, software must write every entry of every
+table, the unused ones with valid 0, before it first sets ``map_valid``.
+Otherwise an unused entry can power up valid with a live key: with 26 used
+entries out of 64, about two false matches are expected at each power-up, and
+a record that hits two entries would count in two regions.
+
+A core reset in the middle of a step leaves that step unfinishable. The router
+and the senders must discard the rest of the interrupted step before the reset
+is released, and the node restarts the step. A leftover record that still
+arrives would be counted as part of the restarted step.
+
+Register ring
+-------------
+
+The ring is a register chain on ``ring_clk`` with valid and ready at every hop.
+It runs from the top's east edge through banks 4, 5, 6, 7, 3, 2, 1 and 0, the
+order along the spine, and back to the top. A message carries a node number,
+an address and data. The node that owns the address carries out the access,
+sets the message's done bit and passes it on, so software sees every read's
+data and every write's acknowledgement at ``ring_out``. The ring holds the
+region maps, the key table, the box lengths, ``map_valid`` and the sticky error
+bits.
+
+Scan and clock gating
+---------------------
+
+Every flip-flop except the synchronizers' first stages and the two reset
+synchronizers is a scan flip-flop. Chains never mix clocks, hold at most 1,400
+flip-flops and never end on a synchronizer's first stage. A bank has six
+chains, four on ``core_clk`` and two on ``ring_clk``, and the top's own logic
+has eight. The scan ports stand in the RTL, and the chains are stitched by
+location after a first global placement. Clock gates are ``ICGx1`` cells behind
+the wrapper ``hiu_clock_gate``, with the test enable on ``scan_en``.
+
+Floorplan
+---------
+
+Bank
+~~~~
+
+The bank's own frame has its spine edge on the north and its read edge on the
+south. The four SRAMs form two pairs, flush with the south edge and with the
+west and east edges. Each pair is mirrored (MY and R0) so that both pin edges
+face a shared 16 um channel, which holds the write buffers and the read
+select. A 26 um strip along the north edge holds the ingress queue and the
+counters next to the write, count and done pins, and the 45 um column between
+the pairs holds the region map, the ring registers and the read port, whose
+pins sit on the south edge of that column.
+
+=================== =============================================================
+edge (bank frame)   pins
+=================== =============================================================
+north (spine)       write, credit, count, clear, done, map ready, ring, clocks, resets, scan, node number
+south (read)        read request and read data
+=================== =============================================================
+
+Top
+~~~
+
+The top die is about 606 x 300 um. Banks 0 to 3 form the lower row, west to
+east, placed R0. Banks 4 to 7 form the upper row, placed MX, so every bank's
+spine edge faces the 64 um spine and its read edge faces the die edge. The
+columns are 150 um apart with 6 um channels. At its west end the spine carries
+about 1,300 east-west nets on M4 and M6, since M7 runs north-south over the
+banks. The link and clock ports sit on the 64 um of the west edge beside the
+spine, on M4 and M6 alternately, and the release, ring, reset and scan ports on
+the east edge.
+
+Power
+-----
+
+Each bank has M1 and M2 rails, M5 and M6 straps, and its supply pins on M6. The
+top has M7 straps over the banks, joined to their M6 pins, and an M8 and M9
+mesh fed from the node's bumps, 50 um apart for each rail. The 3% static-drop
+limit per rail is shared, 0.75% inside a bank and 2.25% from the bumps to the
+banks' pins and the top's cells, because the drops of the two levels add. Each
+SRAM is counted at 2.5 mW, so the SRAM pairs alone draw about 1.2 W/mm2 and the
+top's mesh is sized for that density over the banks.
+
+Speed grades
+------------
+
+A0 signs off at 960 MHz. After that the netlist, macros, pins, outlines and
+clock tree are frozen. B0 reaches 1.0 GHz by timing ECO rounds on the routed
+databases that add, resize or move at most 4% of each level's standard cells,
+with one bank ECO for all eight instances, and with SLVT cells at most 32% of
+all cells. The base flow therefore aims at about 45 ps of setup margin at the
+slow corner and an SLVT share under 20%, so that the ECO has room to swap
+threshold voltages and sizes on the paths that remain.
