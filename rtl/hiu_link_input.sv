@@ -1,0 +1,202 @@
+// Input buffer of one link port. A record is written into any free entry of
+// eight, and an age matrix keeps the order, so records for different banks can
+// leave out of order. For each bank we offer the crossbar the oldest entry that
+// names it, accept up to two of the banks that the allocator grants us, and
+// drive the two accepted records out on two lanes, oldest on lane 0. Count
+// records wait here for the count unit, which takes the oldest one.
+module hiu_link_input (
+  input  logic                 clk,
+  input  logic                 reset,
+  input  logic                 scan_en,
+
+  // Link port
+  input  logic                 link_valid,
+  // Sequence bits above the bank number are not needed
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [143:0]         link_data,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic                 link_ready,
+  input  logic                 port_enable,
+
+  // Crossbar
+  output logic [7:0]           request,
+  input  logic [7:0]           grant,
+  output logic [1:0]           lane_valid,
+  output logic [1:0][7:0]      lane_bank,
+  output logic [1:0][135:0]    lane_data,
+
+  // Count unit
+  output logic                 count_request,
+  output logic [20:0]          count_data,
+  input  logic                 count_take
+);
+
+  localparam int DEPTH = 8;
+
+  // Entry state
+  logic [DEPTH-1:0]            occupied;
+  logic [DEPTH-1:0]            is_count;
+  logic [DEPTH-1:0][7:0]       bank;
+  logic [DEPTH-1:0][135:0]     records;
+  logic [DEPTH-1:0][DEPTH-1:0] older;
+  logic                        ready_state;
+
+  assign link_ready = ready_state && port_enable;
+
+  // Free entry for the next record
+  logic             push;
+  logic [DEPTH-1:0] free_entry;
+  logic [DEPTH-1:0] write_entry;
+
+  always_comb begin
+    free_entry = '0;
+    for (int e = DEPTH - 1; e >= 0; e--) begin
+      if (!occupied[e]) begin
+        free_entry = '0;
+        free_entry[e] = 1'b1;
+      end
+    end
+  end
+
+  assign push = link_valid && link_ready;
+  assign write_entry = free_entry & {DEPTH{push}};
+
+  // Entries
+  for (genvar e = 0; e < DEPTH; e++) begin : g_entry
+    logic         entry_clock;
+    logic         entry_count;
+    logic [7:0]   entry_bank;
+    logic [135:0] entry_record;
+
+    hiu_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_entry[e]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clock)
+    );
+
+    always_ff @(posedge entry_clock) begin
+      entry_count <= link_data[143];
+      entry_bank <= 8'(1) << link_data[130:128];
+      entry_record <= {link_data[142:135], link_data[127:0]};
+    end
+
+    assign is_count[e] = entry_count;
+    assign bank[e] = entry_bank;
+    assign records[e] = entry_record;
+  end
+
+  // Oldest entry for each bank
+  logic [7:0][DEPTH-1:0] names_bank;
+  logic [7:0][DEPTH-1:0] oldest_for_bank;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        names_bank[b][e] = occupied[e] && !is_count[e] && bank[e][b];
+      end
+    end
+    for (int b = 0; b < 8; b++) begin
+      for (int e = 0; e < DEPTH; e++) begin
+        oldest_for_bank[b][e] = names_bank[b][e];
+        for (int j = 0; j < DEPTH; j++) begin
+          if (j != e && names_bank[b][j] && older[j][e]) begin
+            oldest_for_bank[b][e] = 1'b0;
+          end
+        end
+      end
+      request[b] = |names_bank[b];
+    end
+  end
+
+  // Accept the two oldest of the granted entries
+  logic [DEPTH-1:0] offered;
+  logic [DEPTH-1:0] first;
+  logic [DEPTH-1:0] second;
+
+  always_comb begin
+    for (int e = 0; e < DEPTH; e++) begin
+      offered[e] = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        offered[e] |= grant[b] && oldest_for_bank[b][e];
+      end
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      logic [1:0] ahead;
+      ahead = 2'd0;
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j != e && offered[j] && older[j][e] && ahead != 2'd2) begin
+          ahead = ahead + 2'd1;
+        end
+      end
+      first[e] = offered[e] && ahead == 2'd0;
+      second[e] = offered[e] && ahead == 2'd1;
+    end
+  end
+
+  // Lanes
+  always_comb begin
+    lane_bank = '0;
+    lane_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      lane_bank[0] |= bank[e] & {8{first[e]}};
+      lane_bank[1] |= bank[e] & {8{second[e]}};
+      lane_data[0] |= records[e] & {136{first[e]}};
+      lane_data[1] |= records[e] & {136{second[e]}};
+    end
+    lane_valid[0] = |first;
+    lane_valid[1] = |second;
+  end
+
+  // Oldest count record
+  logic [DEPTH-1:0] counts;
+  logic [DEPTH-1:0] oldest_count;
+
+  always_comb begin
+    counts = occupied & is_count;
+    count_data = '0;
+    for (int e = 0; e < DEPTH; e++) begin
+      oldest_count[e] = counts[e];
+      for (int j = 0; j < DEPTH; j++) begin
+        if (j != e && counts[j] && older[j][e]) begin
+          oldest_count[e] = 1'b0;
+        end
+      end
+      count_data |= {records[e][135:128], records[e][12:0]} & {21{oldest_count[e]}};
+    end
+    count_request = |counts;
+  end
+
+  // Occupancy, age and ready. Ready is set for the next cycle when an entry is
+  // free after this cycle's departures, so a record leaving now makes room for
+  // one arriving next cycle.
+  logic [DEPTH-1:0] leaving;
+  logic [DEPTH-1:0] occupied_next;
+
+  assign leaving = first | second | (oldest_count & {DEPTH{count_take}});
+  assign occupied_next = (occupied & ~leaving) | write_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      occupied <= '0;
+      ready_state <= 1'b0;
+    end else begin
+      occupied <= occupied_next;
+      ready_state <= !(&occupied_next);
+    end
+  end
+
+  // A new entry is younger than every entry already held
+  always_ff @(posedge clk) begin
+    for (int e = 0; e < DEPTH; e++) begin
+      for (int j = 0; j < DEPTH; j++) begin
+        if (write_entry[e]) begin
+          older[j][e] <= occupied[j];
+        end else if (write_entry[j]) begin
+          older[j][e] <= 1'b0;
+        end
+      end
+    end
+  end
+
+endmodule
