@@ -43,10 +43,15 @@ set_input_delay {*}$core_outside -min 0 $spine_inputs
 set_output_delay {*}$core_outside -max [expr {0.60 * $core_period}] [get_ports {done[*]}]
 set_output_delay {*}$core_outside -min 0 [get_ports {done[*]}]
 
-# Credit and map ready
-set spine_returns [get_ports {wr_credit map_ready}]
-set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] $spine_returns
-set_output_delay {*}$core_outside -min 0 $spine_returns
+# Credit
+set_output_delay {*}$core_outside -max [expr {0.50 * $core_period}] [get_ports wr_credit]
+set_output_delay {*}$core_outside -min 0 [get_ports wr_credit]
+
+# Map ready
+# The top gates every link ready with it across the die, so the bank keeps it
+# to a register and a buffer.
+set_output_delay {*}$core_outside -max [expr {0.80 * $core_period}] [get_ports map_ready]
+set_output_delay {*}$core_outside -min 0 [get_ports map_ready]
 
 # Read port
 set read_inputs [get_ports {rd_req_valid rd_req_slot[*]}]
@@ -57,15 +62,17 @@ set_output_delay {*}$core_outside -max [expr {0.45 * $core_period}] $read_output
 set_output_delay {*}$core_outside -min 0 $read_outputs
 
 # Ring
+# A hop reaches its neighbour across the spine, and the last bank reaches the
+# top's east edge, so the bank keeps a quarter of the ring period each way.
 set ring_inputs [get_ports {ring_in_valid ring_in_data[*] ring_out_ready ring_reset}]
 set ring_outputs [get_ports {ring_in_ready ring_out_valid ring_out_data[*]}]
-set_input_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] $ring_inputs
+set_input_delay {*}$ring_outside -max [expr {0.75 * $ring_period}] $ring_inputs
 set_input_delay {*}$ring_outside -min 0 $ring_inputs
-set_output_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] $ring_outputs
+set_output_delay {*}$ring_outside -max [expr {0.75 * $ring_period}] $ring_outputs
 set_output_delay {*}$ring_outside -min 0 $ring_outputs
 
 # Node number
-set_input_delay {*}$ring_outside -max [expr {0.50 * $ring_period}] [get_ports {node_id[*]}]
+set_input_delay {*}$ring_outside -max [expr {0.75 * $ring_period}] [get_ports {node_id[*]}]
 set_input_delay {*}$ring_outside -min 0 [get_ports {node_id[*]}]
 # The top ties node_id to the bank's number, so it never changes. Its path
 # through the ring output is bounded by two ring periods instead of one.
