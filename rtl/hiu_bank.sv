@@ -1,8 +1,8 @@
 // Bank partition of the halo import unit. Records from the crossbar pass the
 // ingress queue, the region map and the counter stage, one per cycle, and wait
-// in a write buffer for their SRAM; the done flags, the read port and the ring
-// registers hang off that pipeline. The bank is placed eight times from one
-// layout, so its ring node number comes in on node_id rather than a parameter.
+// in a write buffer for their SRAM. The counter stage drives the done flags, and
+// the read port shares the SRAMs with the write buffers. The bank is placed
+// eight times from one layout, so its ring node number comes in on node_id.
 module hiu_bank #(
   parameter int REGIONS = 64,
   localparam int RB = $clog2(REGIONS),

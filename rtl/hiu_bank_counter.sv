@@ -124,14 +124,14 @@ module hiu_bank_counter #(
 
   // Arrival write-back values
   logic [10:0] arrivals_next;
-  logic [10:0] expected_less;
+  logic [10:0] expected_minus_one;
   logic        arrival_done;
 
   // We compare against expected - 1 rather than after the increment, which
   // keeps the adder out of the done path. A counted record always had a < e.
   assign arrivals_next = write_valid ? arrivals_now + 11'd1 : arrivals_now;
-  assign expected_less = expected_now - 11'd1;
-  assign arrival_done = expected_valid_now && (write_valid ? arrivals_now == expected_less : arrivals_now == expected_now);
+  assign expected_minus_one = expected_now - 11'd1;
+  assign arrival_done = expected_valid_now && (write_valid ? arrivals_now == expected_minus_one : arrivals_now == expected_now);
 
   // Count read port
   logic [10:0] count_arrivals_read;
