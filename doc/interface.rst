@@ -167,8 +167,8 @@ ring reset alone        Clears ``map_valid`` at every node and the ring's messag
                         registers. Map entries, key tables and box lengths keep
                         their values. The core sees ``map_valid`` fall within
                         3 core cycles, and ``link{p}_ready`` falls with it.
-                        Records already past the link ports finish with the old
-                        map.
+                        Records already in the banks' queues wait there and
+                        finish once ``map_valid`` is set again.
 ======================= ======================================================
 
 After a core reset in the middle of a step, the regions of that step cannot
@@ -191,8 +191,13 @@ the outcome is undefined.
 Software changes map entries and box lengths only while ``map_valid`` of that
 node is 0 and after the node's status register shows lookups stopped. While the
 top's or any bank's synchronized ``map_valid`` is 0, every ``link{p}_ready`` is
-low. A record or count already accepted when ``map_valid`` falls completes
-with the old map.
+low. A record or count already past the link ports when the top's
+``map_valid`` falls completes. A record waiting in a bank's ingress queue when
+that bank's ``map_valid`` falls stays there, and is looked up with the map in
+force once ``map_valid`` is set again. To change a map, software therefore
+clears the top's ``map_valid`` first, waits until the top's status shows
+lookups stopped and then at least 64 core cycles, and only then clears the
+banks' ``map_valid``.
 
 Position path in a bank
 -----------------------
@@ -219,6 +224,9 @@ key_miss        no valid map entry has the record's key
 slot_limit      ``base + a >= limit`` (checked whether or not the count is known)
 over_count      ev is 1 and ``a >= e`` after this cycle's clear and count
 =============== ==============================================================
+
+Only the first check that fails sets its bit. A limit above 1024 acts as 1024,
+so a slot never wraps.
 
 Counter stage collisions
 ------------------------
@@ -338,9 +346,9 @@ bits      field    meaning
 
 A node carries out a message addressed to it whose done bit is 0, sets done and
 passes it on; it passes every other message unchanged. Messages leave in the
-order in which they entered. A message that comes back with done 0 had no
-owner, or an address that the node does not have (a write there changes
-nothing). The ring passes a message at most every second ``ring_clk`` cycle at
+order in which they entered. A message that comes back with done 0 named no
+node. A node also sets done for an address that it does not have: a read there
+returns 0 and a write changes nothing. The ring passes a message at most every second ``ring_clk`` cycle at
 each hop.
 
 Bank registers
