@@ -5,6 +5,7 @@ BUILD ?= build
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/top.mk
 -include model/murphi/model.mk
 
 .PHONY: all
