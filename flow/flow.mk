@@ -1,8 +1,9 @@
-# Layout of the bank partition, from the synthesized netlist to detailed placement
+# Layout of the bank partition to detailed placement, and of the top's floorplan
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BANK_DIR := $(BUILD)/hiu_bank
 BANK_LOGS := $(BANK_DIR)/logs
+TOP_DIR := $(BUILD)/hiu_top
 
 # Libraries
 # The threshold voltages that synthesis maps to; SLVT is kept for the timing ECO.
@@ -34,61 +35,64 @@ endef
 
 BANK_COMMON := flow/common/open.tcl flow/common/checks.tcl
 
-$(BANK_DIR)/digest/synth: $(BANK_DIR)/1_synth.v $(BANK_DIR)/1_synth.sdc FORCE
+$(BUILD)/%/digest/netlist: $(BUILD)/%/1_synth.v $(BUILD)/%/1_synth.sdc FORCE
 	$(write_digest)
 
 $(BANK_DIR)/digest/%: flow/bank/%.tcl $(BANK_COMMON) FORCE
 	$(write_digest)
 
+$(TOP_DIR)/digest/%: flow/top/%.tcl $(BANK_COMMON) FORCE
+	$(write_digest)
+
 .PHONY: FORCE
 FORCE:
 
-# One stage: the script reads INPUT_DB (or the netlist) and writes OUTPUT_DB.
-# Run times go to logs/run_times.txt.
-define run_bank_stage
-	@mkdir -p $(BANK_LOGS) $(BANK_DIR)/reports
-	@echo "hiu_bank: $(1)"
+# One stage of a level (bank or top): the script reads INPUT_DB, or the
+# netlist, and writes OUTPUT_DB. Run times go to logs/run_times.txt.
+define run_stage
+	@mkdir -p $(BUILD)/hiu_$(1)/logs $(BUILD)/hiu_$(1)/reports
+	@echo "hiu_$(1): $(2)"
 	@start=$$(date +%s); \
-	DESIGN=hiu_bank NETLIST=$(BANK_DIR)/1_synth.v SDC=$(BANK_DIR)/1_synth.sdc \
-	REPORT_DIR=$(BANK_DIR)/reports OUTPUT_DB=$@ $(2) \
-	$(PNR_RUN) flow/bank/$(1).tcl > $(BANK_LOGS)/$(basename $(notdir $@)).log 2>&1 \
-	    || { tail -n 30 $(BANK_LOGS)/$(basename $(notdir $@)).log; rm -f $@; exit 1; }; \
-	echo "$(basename $(notdir $@)) $$(( $$(date +%s) - start )) s" >> $(BANK_LOGS)/run_times.txt
+	DESIGN=hiu_$(1) NETLIST=$(BUILD)/hiu_$(1)/1_synth.v SDC=$(BUILD)/hiu_$(1)/1_synth.sdc \
+	REPORT_DIR=$(BUILD)/hiu_$(1)/reports OUTPUT_DB=$@ $(3) \
+	$(PNR_RUN) flow/$(1)/$(2).tcl > $(BUILD)/hiu_$(1)/logs/$(basename $(notdir $@)).log 2>&1 \
+	    || { tail -n 30 $(BUILD)/hiu_$(1)/logs/$(basename $(notdir $@)).log; rm -f $@; exit 1; }; \
+	echo "$(basename $(notdir $@)) $$(( $$(date +%s) - start )) s" >> $(BUILD)/hiu_$(1)/logs/run_times.txt
 endef
 
 # Floorplan: outline and SRAMs
-$(BANK_DIR)/2_1_floorplan.odb: $(BANK_DIR)/digest/synth $(BANK_DIR)/digest/floorplan
-	$(call run_bank_stage,floorplan,)
+$(BANK_DIR)/2_1_floorplan.odb: $(BANK_DIR)/digest/netlist $(BANK_DIR)/digest/floorplan
+	$(call run_stage,bank,floorplan,)
 
 # Taps and power grid
 $(BANK_DIR)/2_2_pdn.odb: $(BANK_DIR)/2_1_floorplan.odb $(BANK_DIR)/digest/pdn
-	$(call run_bank_stage,pdn,INPUT_DB=$<)
+	$(call run_stage,bank,pdn,INPUT_DB=$<)
 
 # Pins
 $(BANK_DIR)/2_3_pins.odb: $(BANK_DIR)/2_2_pdn.odb $(BANK_DIR)/digest/pins
-	$(call run_bank_stage,pins,INPUT_DB=$< OUTPUT_DEF=$(BANK_DIR)/2_3_pins.def)
+	$(call run_stage,bank,pins,INPUT_DB=$< OUTPUT_DEF=$(BANK_DIR)/2_3_pins.def)
 
 # Scan flip-flops in place of plain ones
 $(BANK_DIR)/2_4_scan_swap.odb: $(BANK_DIR)/2_3_pins.odb $(BANK_DIR)/digest/scan_swap
-	$(call run_bank_stage,scan_swap,INPUT_DB=$<)
+	$(call run_stage,bank,scan_swap,INPUT_DB=$<)
 
 # Global placement
 $(BANK_DIR)/3_1_global_place.odb: $(BANK_DIR)/2_4_scan_swap.odb $(BANK_DIR)/digest/global_place
-	$(call run_bank_stage,global_place,INPUT_DB=$<)
+	$(call run_stage,bank,global_place,INPUT_DB=$<)
 
 # Scan chains by location
 $(BANK_DIR)/3_2_scan_stitch.odb: $(BANK_DIR)/3_1_global_place.odb $(BANK_DIR)/digest/scan_stitch
-	$(call run_bank_stage,scan_stitch,INPUT_DB=$< CHAIN_FILE=$(BANK_DIR)/scan_chains.tsv)
+	$(call run_stage,bank,scan_stitch,INPUT_DB=$< CHAIN_FILE=$(BANK_DIR)/scan_chains.tsv)
 
 # Repair and detailed placement
 $(BANK_DIR)/3_3_detail_place.odb: $(BANK_DIR)/3_2_scan_stitch.odb $(BANK_DIR)/digest/detail_place
-	$(call run_bank_stage,detail_place,INPUT_DB=$< OUTPUT_DEF=$(BANK_DIR)/3_3_detail_place.def)
+	$(call run_stage,bank,detail_place,INPUT_DB=$< OUTPUT_DEF=$(BANK_DIR)/3_3_detail_place.def)
 
 $(BANK_DIR)/3_3_detail_place.def: $(BANK_DIR)/3_3_detail_place.odb
 
 # Abstract for the top
 $(BANK_DIR)/hiu_bank.lef: $(BANK_DIR)/3_3_detail_place.odb flow/bank/abstract.tcl
-	$(call run_bank_stage,abstract,INPUT_DB=$< OUTPUT_LEF=$@)
+	$(call run_stage,bank,abstract,INPUT_DB=$< OUTPUT_LEF=$@)
 
 .PHONY: bank-floorplan bank-place bank-abstract bank-check bank-picture
 bank-floorplan: $(BANK_DIR)/2_3_pins.odb
@@ -118,3 +122,18 @@ doc/images/hiu_bank_placed.png: $(BANK_DIR)/3_3_detail_place.def flow/common/pic
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) openroad -exit -no_init flow/common/picture.tcl \
 	    > $(BANK_LOGS)/picture.log 2>&1 || { tail -n 20 $(BANK_LOGS)/picture.log; exit 1; }
+
+# Top: outline, banks, pins and grid, on the bank's abstract
+TOP_LEF_FILES = $(LEF_FILES) $(BANK_DIR)/hiu_bank.lef
+
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/digest/netlist $(TOP_DIR)/digest/floorplan $(BANK_DIR)/hiu_bank.lef
+	$(call run_stage,top,floorplan,LEF_FILES="$(TOP_LEF_FILES)")
+
+$(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/2_1_floorplan.odb $(TOP_DIR)/digest/pdn
+	$(call run_stage,top,pdn,INPUT_DB=$<)
+
+$(TOP_DIR)/2_3_pins.odb: $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/digest/pins
+	$(call run_stage,top,pins,INPUT_DB=$< OUTPUT_DEF=$(TOP_DIR)/2_3_pins.def)
+
+.PHONY: top-floorplan
+top-floorplan: $(TOP_DIR)/2_3_pins.odb
