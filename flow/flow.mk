@@ -1,9 +1,8 @@
-# Layout of the bank partition to detailed placement, and of the top's floorplan
+# Layout of the bank partition to detailed placement
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BANK_DIR := $(BUILD)/hiu_bank
 BANK_LOGS := $(BANK_DIR)/logs
-TOP_DIR := $(BUILD)/hiu_top
 
 # Libraries
 # The threshold voltages that synthesis maps to; SLVT is kept for the timing ECO.
@@ -39,9 +38,6 @@ $(BUILD)/%/digest/netlist: $(BUILD)/%/1_synth.v $(BUILD)/%/1_synth.sdc FORCE
 	$(write_digest)
 
 $(BANK_DIR)/digest/%: flow/bank/%.tcl $(BANK_COMMON) FORCE
-	$(write_digest)
-
-$(TOP_DIR)/digest/%: flow/top/%.tcl $(BANK_COMMON) FORCE
 	$(write_digest)
 
 .PHONY: FORCE
@@ -123,17 +119,3 @@ doc/images/hiu_bank_placed.png: $(BANK_DIR)/3_3_detail_place.def flow/common/pic
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) openroad -exit -no_init flow/common/picture.tcl \
 	    > $(BANK_LOGS)/picture.log 2>&1 || { tail -n 20 $(BANK_LOGS)/picture.log; exit 1; }
 
-# Top: outline, banks, pins and grid, on the bank's abstract
-TOP_LEF_FILES = $(LEF_FILES) $(BANK_DIR)/hiu_bank.lef
-
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/digest/netlist $(TOP_DIR)/digest/floorplan $(BANK_DIR)/hiu_bank.lef
-	$(call run_stage,top,floorplan,LEF_FILES="$(TOP_LEF_FILES)")
-
-$(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/2_1_floorplan.odb $(TOP_DIR)/digest/pdn
-	$(call run_stage,top,pdn,INPUT_DB=$<)
-
-$(TOP_DIR)/2_3_pins.odb: $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/digest/pins
-	$(call run_stage,top,pins,INPUT_DB=$< OUTPUT_DEF=$(TOP_DIR)/2_3_pins.def)
-
-.PHONY: top-floorplan
-top-floorplan: $(TOP_DIR)/2_3_pins.odb
