@@ -5,7 +5,7 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.1 \
+save_image -resolution 0.2 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Placement Density} true} \
