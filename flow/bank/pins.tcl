@@ -24,9 +24,9 @@ set middle_east [tcl::mathfunc::min {*}$east_edges]
 
 # Free M5 tracks
 # A pin on or beside a supply strap could not be reached from inside, so the
-# straps, the gap of each pair and one pitch on either side are taken out.
+# straps, the gap of each pair and two pitches on either side are taken out.
 set layer [[ord::get_db_tech] findLayer M5]
-set spacing [$layer getPitch]
+set spacing [expr {2 * [$layer getPitch]}]
 set strap_spans {}
 foreach net_name {VDD VSS} {
     foreach swire [[$block findNet $net_name] getSWires] {
