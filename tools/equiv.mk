@@ -61,13 +61,22 @@ comma := ,
 
 .PRECIOUS: $(BUILD)/%/reference/ref.v
 
-$(BUILD)/hiu_bank/%.equiv: $(BUILD)/hiu_bank/%.v $(BUILD)/hiu_bank/reference/ref.v
+$(BUILD)/hiu_bank/%.equiv: $(BUILD)/hiu_bank/%.v $(BUILD)/hiu_bank/reference/ref.v $(BUILD)/hiu_bank/1_synth.v
 	$(call prove_netlist,hiu_bank)
 
-$(BUILD)/hiu_top/%.equiv: $(BUILD)/hiu_top/%.v $(BUILD)/hiu_top/reference/ref.v
+$(BUILD)/hiu_top/%.equiv: $(BUILD)/hiu_top/%.v $(BUILD)/hiu_top/reference/ref.v $(BUILD)/hiu_top/1_synth.v
 	$(call prove_netlist,hiu_top)
 
-.PHONY: equiv equiv-bank equiv-top
-equiv: equiv-bank equiv-top
+# A netlist with one gate changed, which the proof must refuse
+$(BUILD)/hiu_bank/gate_swapped.v: $(BUILD)/hiu_bank/1_synth.v tests/cases/equiv_gate_swapped.sed
+	@sed -f tests/cases/equiv_gate_swapped.sed $< > $@
+	@if cmp -s $< $@; then echo "the broken case changed nothing"; rm -f $@; exit 1; fi
+
+.PHONY: equiv equiv-bank equiv-top equiv-broken
+equiv: equiv-bank equiv-top equiv-broken
 equiv-bank: $(BUILD)/hiu_bank/1_synth.equiv
 equiv-top: $(BUILD)/hiu_top/1_synth.equiv
+equiv-broken: $(BUILD)/hiu_bank/gate_swapped.v
+	@if $(MAKE) --no-print-directory $(BUILD)/hiu_bank/gate_swapped.equiv; then \
+	    echo "equivalence passed a netlist with a swapped gate"; exit 1; \
+	else echo "equivalence refuses the netlist with a swapped gate, as it must"; fi
