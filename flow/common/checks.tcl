@@ -12,13 +12,14 @@ proc read_constraints {sdc} {
     }
 }
 
-# check_setup prints nothing when every endpoint is constrained and clocked.
+# check_setup reports each kind of gap as one "There are N ..." warning.
 proc check_constraints {} {
     utl::teeStringBegin
     check_setup -verbose
-    set messages [string trim [utl::teeStringEnd]]
-    if {$messages ne ""} {
-        utl::error FLW 102 "check_setup is not clean."
+    set messages [utl::teeStringEnd]
+    set gaps [regexp -all -line {^Warning: There (are|is) } $messages]
+    if {$gaps > 0} {
+        utl::error FLW 102 "check_setup finds $gaps kinds of unconstrained or unclocked pins."
     }
 }
 
