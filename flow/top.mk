@@ -5,17 +5,76 @@ TOP_DIR := $(BUILD)/hiu_top
 $(TOP_DIR)/digest/%: flow/top/%.tcl $(BANK_COMMON) FORCE
 	$(write_digest)
 
-# Outline, banks, grid and pins
+# The banks by their abstract and their slow timing view
 TOP_LEF_FILES = $(LEF_FILES) $(BANK_DIR)/hiu_bank.lef
+TOP_LIB_FILES = $(LIB_FILES) $(BANK_DIR)/hiu_bank_slow.lib
 
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/digest/netlist $(TOP_DIR)/digest/floorplan $(BANK_DIR)/hiu_bank.lef
-	$(call run_stage,top,floorplan,LEF_FILES="$(TOP_LEF_FILES)")
+# Outline, banks, grid and pins
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/digest/netlist $(TOP_DIR)/digest/floorplan $(BANK_DIR)/hiu_bank.lef \
+    $(BANK_DIR)/hiu_bank_slow.lib
+	$(call run_stage,top,floorplan,LEF_FILES="$(TOP_LEF_FILES)" LIB_FILES="$(TOP_LIB_FILES)")
 
 $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/2_1_floorplan.odb $(TOP_DIR)/digest/pdn
-	$(call run_stage,top,pdn,INPUT_DB=$<)
+	$(call run_stage,top,pdn,INPUT_DB=$< LIB_FILES="$(TOP_LIB_FILES)")
 
 $(TOP_DIR)/2_3_pins.odb: $(TOP_DIR)/2_2_pdn.odb $(TOP_DIR)/digest/pins
-	$(call run_stage,top,pins,INPUT_DB=$< OUTPUT_DEF=$(TOP_DIR)/2_3_pins.def)
+	$(call run_stage,top,pins,INPUT_DB=$< LIB_FILES="$(TOP_LIB_FILES)" OUTPUT_DEF=$(TOP_DIR)/2_3_pins.def)
 
 .PHONY: top-floorplan
 top-floorplan: $(TOP_DIR)/2_3_pins.odb
+
+# Timing views of the bank
+# The constraints lose their set_driving_cell lines, since write_timing_model
+# would count the clock port's driver into every arc of the view.
+BANK_VIEW_SDC := $(TOP_DIR)/bank_views.sdc
+corner_lib_files = $(foreach vt,$(ASAP7_VTS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram_256x128.lib
+view_corner_slow := SS
+view_corner_fast := FF
+view_corner_typical := TT
+
+$(BANK_VIEW_SDC): $(BANK_DIR)/1_synth.sdc
+	@mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(BANK_DIR)/hiu_bank_%.lib: $(BANK_DIR)/3_3_detail_place.odb $(BANK_VIEW_SDC) flow/top/bank_views.tcl $(BANK_COMMON)
+	@mkdir -p $(TOP_DIR)/logs
+	@echo "hiu_bank: $* timing view"
+	@start=$$(date +%s); \
+	DESIGN=hiu_bank INPUT_DB=$< SDC=$(BANK_VIEW_SDC) VIEW_NAME=hiu_bank_$* OUTPUT_LIB=$@ \
+	LIB_FILES="$(strip $(call corner_lib_files,$(view_corner_$*)))" \
+	$(PNR_RUN) flow/top/bank_views.tcl > $(TOP_DIR)/logs/bank_view_$*.log 2>&1 \
+	    || { tail -n 30 $(TOP_DIR)/logs/bank_view_$*.log; rm -f $@; exit 1; }; \
+	echo "bank_view_$* $$(( $$(date +%s) - start )) s" >> $(TOP_DIR)/logs/run_times.txt
+
+BANK_VIEWS := $(foreach corner,slow fast typical,$(BANK_DIR)/hiu_bank_$(corner).lib)
+
+.PHONY: bank-views
+bank-views: $(BANK_VIEWS)
+
+# Scan flip-flops in place of plain ones, by the bank's script
+$(TOP_DIR)/2_4_scan_swap.odb: $(TOP_DIR)/2_3_pins.odb $(TOP_DIR)/digest/scan_swap $(BANK_DIR)/digest/scan_swap
+	$(call run_stage,top,scan_swap,INPUT_DB=$< LIB_FILES="$(TOP_LIB_FILES)")
+
+# Global placement
+$(TOP_DIR)/3_1_global_place.odb: $(TOP_DIR)/2_4_scan_swap.odb $(TOP_DIR)/digest/global_place
+	$(call run_stage,top,global_place,INPUT_DB=$< LIB_FILES="$(TOP_LIB_FILES)")
+
+# Scan chains by location
+$(TOP_DIR)/3_2_scan_stitch.odb: $(TOP_DIR)/3_1_global_place.odb $(TOP_DIR)/digest/scan_stitch
+	$(call run_stage,top,scan_stitch,INPUT_DB=$< LIB_FILES="$(TOP_LIB_FILES)" CHAIN_FILE=$(TOP_DIR)/scan_chains.tsv)
+
+# Repair and detailed placement
+$(TOP_DIR)/3_3_detail_place.odb: $(TOP_DIR)/3_2_scan_stitch.odb $(TOP_DIR)/digest/detail_place
+	$(call run_stage,top,detail_place,INPUT_DB=$< LIB_FILES="$(TOP_LIB_FILES)" OUTPUT_DEF=$(TOP_DIR)/3_3_detail_place.def)
+
+$(TOP_DIR)/3_3_detail_place.def: $(TOP_DIR)/3_3_detail_place.odb
+
+.PHONY: top-place
+top-place: $(TOP_DIR)/3_3_detail_place.odb
