@@ -136,8 +136,9 @@ scan_out                out   BANK_CHAINS
 8 credits, spends one per record and gets one back with each ``wr_credit``
 pulse. A bank never refuses a count or a clear.
 
-Scan ports stand in the RTL. There, ``scan_out`` is driven low and ``scan_en``
-and ``scan_in`` are unread; the chains are stitched after placement.
+Scan ports stand in the RTL. There, ``scan_out`` is driven low, ``scan_in`` is
+unread and ``scan_en`` drives only the clock gates' test enables. The
+flip-flops' scan pins and the chains are connected after placement.
 
 Resets
 ------
@@ -302,11 +303,27 @@ A free of a region that is not released (idle, clearing, or offered and not yet
 taken) sets ``free_unexpected`` and changes nothing. ``rel_free_ready`` is 1
 except in reset.
 
+A free accepted at the same edge as the ``rel_ready`` that takes the region is
+valid.
+
 Input rule: no record or count of step k+1 for a region reaches a link port
 earlier than 16 cycles after the rising edge at which that region's step-k free
-was accepted. A free reaches every bank's counters within 6 cycles. A record
-that breaks the rule and reaches its bank before the clear is an over-count,
-dropped and flagged, and changes no slot.
+was accepted. A free clears every bank's counters within 6 cycles and returns
+the region to idle at the top within 7, and the rule relies on the second
+figure, because a count that reaches the count unit while its region is
+clearing is a duplicate.
+
+When the rule is broken, the outcome depends on how far the region has got:
+
+- A record of step k+1 that reaches its bank after the bank has taken its whole
+  step-k share and before the clear is dropped without changing a slot. It sets
+  ``over_count``, or ``slot_limit`` when the step-k share fills the region's
+  slot range.
+- A record of step k+1 that reaches its bank earlier is counted as a step-k
+  record, so the region can be released with it, and a record of step k is
+  then dropped as an over-count instead.
+- A count of step k+1 that reaches the top before the step-k count is taken for
+  step k, and the step-k count then sets ``count_duplicate``.
 
 Counts at the top
 -----------------

@@ -23,3 +23,67 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Port budgets of the bank, from the top's floorplan (doc/plan.rst)
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0, 35]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
+
+# Write, count and clear come from the crossbar and spine registers
+[[timing.port]]
+name = "wr_*"
+modes = ["func"]
+input_pct = [0, 35]
+
+[[timing.port]]
+name = "cnt_*"
+modes = ["func"]
+input_pct = [0, 35]
+
+[[timing.port]]
+name = "clr_*"
+modes = ["func"]
+input_pct = [0, 35]
+
+# Done flags cross the spine to the release input register
+[[timing.port]]
+name = "done*"
+modes = ["func"]
+output_pct = [0, 60]
+
+[[timing.port]]
+name = "wr_credit"
+modes = ["func"]
+output_pct = [0, 50]
+
+# Map ready gates every link ready across the die
+[[timing.port]]
+name = "map_ready"
+modes = ["func"]
+output_pct = [0, 80]
+
+# Read ports go straight to the top's edge, whose budget is 40%
+[[timing.port]]
+name = "rd_*"
+modes = ["func"]
+input_pct = [0, 45]
+output_pct = [0, 45]
+
+# Ring hops reach a neighbour across the spine or the top's east edge
+[[timing.port]]
+name = "ring_*"
+modes = ["func"]
+input_pct = [0, 75]
+output_pct = [0, 75]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_pct = [0, 40]
+output_pct = [0, 40]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5
