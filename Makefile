@@ -10,3 +10,34 @@ include tools/tools.mk
 
 .PHONY: all
 all:
+
+# Continuous integration: each step is a target ci-NAME, run by scripts/ci_steps.sh
+CI_STEPS := lock bank-function top-function synth bank-layout bank-check bank-equiv bank-early top-early
+SIGNOFF_OUT := $(BUILD)/signoff
+
+.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+ci:
+	@BUILD=$(BUILD) scripts/ci_steps.sh $(CI_STEPS)
+
+ci-lock:
+	signoff lock
+
+ci-bank-function:
+	signoff run signoff/hiu_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bank_function
+
+ci-top-function:
+	signoff run signoff/hiu_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_function
+
+ci-synth: synth
+
+ci-bank-layout: bank-place
+
+ci-bank-check: bank-check
+
+ci-bank-equiv: $(BUILD)/hiu_bank/3_3_detail_place.equiv
+
+ci-bank-early: $(BUILD)/hiu_bank/3_3_detail_place.def
+	signoff run signoff/hiu_bank.toml --early $< --out $(SIGNOFF_OUT)/ci_bank_early
+
+ci-top-early: $(BUILD)/hiu_top/1_synth.v
+	signoff run signoff/hiu_top.toml --early $< --out $(SIGNOFF_OUT)/ci_top_early

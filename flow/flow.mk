@@ -82,9 +82,9 @@ $(BANK_DIR)/3_2_scan_stitch.odb: $(BANK_DIR)/3_1_global_place.odb $(BANK_DIR)/di
 
 # Repair and detailed placement
 $(BANK_DIR)/3_3_detail_place.odb: $(BANK_DIR)/3_2_scan_stitch.odb $(BANK_DIR)/digest/detail_place
-	$(call run_stage,bank,detail_place,INPUT_DB=$< OUTPUT_DEF=$(BANK_DIR)/3_3_detail_place.def)
+	$(call run_stage,bank,detail_place,INPUT_DB=$< OUTPUT_DEF=$(BANK_DIR)/3_3_detail_place.def OUTPUT_NETLIST=$(BANK_DIR)/3_3_detail_place.v)
 
-$(BANK_DIR)/3_3_detail_place.def: $(BANK_DIR)/3_3_detail_place.odb
+$(BANK_DIR)/3_3_detail_place.def $(BANK_DIR)/3_3_detail_place.v: $(BANK_DIR)/3_3_detail_place.odb
 
 # Abstract for the top
 $(BANK_DIR)/hiu_bank.lef: $(BANK_DIR)/3_3_detail_place.odb flow/bank/abstract.tcl

@@ -29,3 +29,4 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} > $:
 
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
+write_verilog $::env(OUTPUT_NETLIST)
