@@ -1,0 +1,4 @@
+# Hooks with laypnr's own commands, which the layout scripts source at the
+# step that the name gives. Another router leaves them out or names its own.
+
+export PNR_REPAIR_HOOK := $(abspath tools/pnr_repair.tcl)
