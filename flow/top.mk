@@ -71,6 +71,8 @@ $(TOP_DIR)/3_2_scan_stitch.odb: $(TOP_DIR)/3_1_global_place.odb $(TOP_DIR)/diges
 	$(call run_stage,top,scan_stitch,INPUT_DB=$< LIB_FILES="$(TOP_LIB_FILES)" CHAIN_FILE=$(TOP_DIR)/scan_chains.tsv)
 
 # Repair and detailed placement
+$(TOP_DIR)/digest/detail_place: $(PNR_REPAIR_HOOK)
+
 $(TOP_DIR)/3_3_detail_place.odb: $(TOP_DIR)/3_2_scan_stitch.odb $(TOP_DIR)/digest/detail_place
 	$(call run_stage,top,detail_place,INPUT_DB=$< LIB_FILES="$(TOP_LIB_FILES)" OUTPUT_DEF=$(TOP_DIR)/3_3_detail_place.def)
 

@@ -11,6 +11,14 @@ repair_design
 set_case_analysis 0 [get_ports scan_en]
 repair_tie_fanout -separation 1
 
+# Setup repair
+# The router's own repair settings come from its hook, where it has one.
+if {[info exists ::env(PNR_REPAIR_HOOK)]} {
+    source $::env(PNR_REPAIR_HOOK)
+}
+estimate_parasitics -placement
+repair_timing -setup
+
 # Legal placement
 detailed_placement
 optimize_mirroring
