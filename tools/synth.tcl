@@ -15,7 +15,8 @@ read_liberty $lib_dir/fakeram_256x128.lib
 
 # Cells left out
 # DFFHQx4 and the other flip-flops without a scan twin are barred, so that
-# every register can later be swapped for an SDFH cell. Small cells follow the
+# every register can later be swapped for an SDFH cell. DFFASRHQNx1 stays for
+# the two reset synchronizers, which are not scanned. Small cells follow the
 # platform's own list.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* DFFLQN* DFFHQNx2* DFFHQNx3* DHLx* DLLx*}
 
