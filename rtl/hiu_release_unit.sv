@@ -177,8 +177,10 @@ module hiu_release_unit #(
     end
   end
 
-  // Free
+  // Free. A free taken at the same edge as the rel_ready that took its region
+  // finds the region still marked as taken, and counts as a free of a released one.
   logic [REGIONS-1:0] free_select;
+  logic [REGIONS-1:0] freeing;
   logic               free_expected;
 
   always_comb begin
@@ -187,7 +189,8 @@ module hiu_release_unit #(
     end
   end
 
-  assign free_expected = |(free_select & released);
+  assign freeing = free_select & (released | (taken & {REGIONS{taken_valid}}));
+  assign free_expected = |freeing;
   assign free_unexpected = free_valid && !free_expected;
 
   // State update. A clearing region goes idle in the cycle its last bank is
@@ -200,25 +203,25 @@ module hiu_release_unit #(
       clr_valid <= 1'b0;
     end else begin
       for (int r = 0; r < REGIONS; r++) begin
-        if (taken_valid && taken[r]) begin
-          released[r] <= 1'b1;
-        end else if (free_select[r] && released[r]) begin
+        if (freeing[r]) begin
           released[r] <= 1'b0;
+        end else if (taken_valid && taken[r]) begin
+          released[r] <= 1'b1;
         end
-        if (free_select[r] && released[r]) begin
+        if (freeing[r]) begin
           clearing[r] <= 1'b1;
         end else if (&(seen_low[r] | ~done_by_region[r])) begin
           clearing[r] <= 1'b0;
         end
       end
       region_idle <= ~(released | clearing);
-      clr_valid <= free_valid && free_expected;
+      clr_valid <= free_expected;
     end
   end
 
   always_ff @(posedge clk) begin
     for (int r = 0; r < REGIONS; r++) begin
-      if (free_select[r] && released[r]) begin
+      if (freeing[r]) begin
         seen_low[r] <= '0;
       end else if (clearing[r]) begin
         seen_low[r] <= seen_low[r] | ~done_by_region[r];
