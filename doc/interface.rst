@@ -152,7 +152,9 @@ Assert a reset for at least 8 cycles of its clock.
 Every ready output of a domain (``link{p}_ready``, ``rd{b}_req_ready``,
 ``rel_free_ready`` for the core, ``ring_in_ready`` for the ring) is low from
 the first rising edge at which its reset is seen low, and stays low until the
-domain has left reset. ``rel_valid``, ``rd{b}_data_valid`` and
+domain has left reset. Each is a register ANDed with the domain's synchronizer
+output, which falls as soon as the reset input is asserted, and
+``link{p}_ready`` also with the nine synchronized ``map_valid`` bits. ``rel_valid``, ``rd{b}_data_valid`` and
 ``ring_out_valid`` are low in reset.
 
 ======================= ======================================================
@@ -160,8 +162,10 @@ event                   outcome
 ======================= ======================================================
 core reset alone        Empties the link buffers, crossbar, ingress queues,
                         pipelines, write buffers and read port. Clears every
-                        arrival and expected count, ``done`` flag, stored N,
+                        arrival and expected count, ``done`` flag,
                         count-seen bit, release state and core-side error bit.
+                        The stored N of a region is kept, but it is written
+                        again by the region's next count before it is used.
                         Keeps the region maps, key tables, box lengths and
                         ``map_valid``. SRAM contents are kept.
 ring reset alone        Clears ``map_valid`` at every node and the ring's message
@@ -192,10 +196,10 @@ the outcome is undefined.
 Software changes map entries and box lengths only while ``map_valid`` of that
 node is 0 and after the node's status register shows lookups stopped. While the
 top's or any bank's synchronized ``map_valid`` is 0, every ``link{p}_ready`` is
-low. A record or count already past the link ports when the top's
-``map_valid`` falls completes. A record waiting in a bank's ingress queue when
-that bank's ``map_valid`` falls stays there, and is looked up with the map in
-force once ``map_valid`` is set again. To change a map, software therefore
+low. Records and counts that a link port has already accepted, but that are
+still in a link buffer or a bank's ingress queue when the ``map_valid`` in
+question falls, stay there and are looked up with the map in force once
+``map_valid`` is set again. To change a map, software therefore
 clears the top's ``map_valid`` first, waits until the top's status shows
 lookups stopped and then at least 64 core cycles, and only then clears the
 banks' ``map_valid``.
