@@ -30,7 +30,7 @@ define prove_netlist
 	@rm -rf $(@:.equiv=.equiv.d) $@
 	@mkdir -p $(@:.equiv=.equiv.d)/in
 	@cp $(BUILD)/$(1)/reference/ref.v $(BUILD)/$(1)/reference/ref.v.boxes $(@:.equiv=.equiv.d)/in/
-	@python3 scripts/drop_outputs.py --top $(1) --port scan_out $< $(@:.equiv=.equiv.d)/in/net.v
+	@python3 scripts/drop_outputs.py --top $(1) --port scan_out $(@:.equiv=.v) $(@:.equiv=.equiv.d)/in/net.v
 	@cp -r $(BUILD)/$(1)/synth_stages $(@:.equiv=.equiv.d)/in/stages
 	@{ echo "input_paths:"; \
 	   echo "  - ['in/ref.v', 'in/ref.v.boxes']"; \
@@ -48,7 +48,7 @@ define prove_netlist
 	   echo "threads: $(EQUIV_THREADS)"; \
 	   echo "budget_wall_s: $(EQUIV_WALL_S)"; \
 	   echo "report_json: 'report.json'"; } > $(@:.equiv=.equiv.d)/job.yaml
-	@echo "$(1): equivalence of $(notdir $<)"
+	@echo "$(1): equivalence of $(notdir $(@:.equiv=.v))"
 	@cd $(realpath $(BUILD))/$(1)/$(notdir $(@:.equiv=.equiv.d)) && start=$$(date +%s); \
 	    $(EQUIV) --config job.yaml > eqcheck.log 2>&1; status=$$?; \
 	    echo "exit $$status after $$(( $$(date +%s) - start )) s" >> eqcheck.log; \
@@ -61,10 +61,18 @@ comma := ,
 
 .PRECIOUS: $(BUILD)/%/reference/ref.v
 
-$(BUILD)/hiu_bank/%.equiv: $(BUILD)/hiu_bank/%.v $(BUILD)/hiu_bank/reference/ref.v $(BUILD)/hiu_bank/1_synth.v
+# Digests of netlists and references, rewritten only when their content
+# changes, so that a netlist written again unchanged is not proved again
+$(BUILD)/%.v.sha256: $(BUILD)/%.v FORCE
+	@sha256sum < $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+.PRECIOUS: $(BUILD)/%.v.sha256
+
+$(BUILD)/hiu_bank/%.equiv: $(BUILD)/hiu_bank/%.v.sha256 $(BUILD)/hiu_bank/reference/ref.v.sha256 | $(BUILD)/hiu_bank/1_synth.v
 	$(call prove_netlist,hiu_bank)
 
-$(BUILD)/hiu_top/%.equiv: $(BUILD)/hiu_top/%.v $(BUILD)/hiu_top/reference/ref.v $(BUILD)/hiu_top/1_synth.v
+$(BUILD)/hiu_top/%.equiv: $(BUILD)/hiu_top/%.v.sha256 $(BUILD)/hiu_top/reference/ref.v.sha256 | $(BUILD)/hiu_top/1_synth.v
 	$(call prove_netlist,hiu_top)
 
 # A netlist with one gate changed, which the proof must refuse
