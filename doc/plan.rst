@@ -75,6 +75,39 @@ of every step all six heads name bank 0. The buffer depth and the allocator are
 therefore sized with a cycle-level model of the workload (see
 `Crossbar sizing`_).
 
+Crossbar sizing
+~~~~~~~~~~~~~~~
+
+The crossbar was sized with a cycle model (``model/crossbar``) before its RTL.
+The model has the six link buffers, the allocator, the count unit's intake of
+one count per cycle, eight credits per bank with their return delay, and banks
+that take one record per cycle. Its workload puts four sub-boxes of 64 records
+on every port, restarts every step at sequence 0 on all ports at once and
+carries the count records in the stream. The goal is 5.99 records per cycle,
+which allows 0.17% of the slots to be lost.
+
+===== ========================== ======= ============== ===============
+depth allocator                  speedup round-robin mix random mix
+===== ========================== ======= ============== ===============
+6     rotating                   2       6.0000         5.9850
+8     greedy (too deep for 1 ns) 2       5.9998         5.9948
+8     one-iteration iSLIP        2       6.0000         5.9951
+8     rotating                   1       4.9648         4.0758
+8     rotating                   2       5.9998         5.9951
+===== ========================== ======= ============== ===============
+
+We build eight entries per port, a port speedup of two (a port can send two
+records per cycle into two different banks) and the rotating allocator, in
+which bank b offers itself first to port ``(phase + b) mod 6`` and the phase
+steps every cycle. It has no pointers to update, so it fits in a cycle, and
+unlike iSLIP it does not lock the ports into step with each other. Depth 6
+misses the goal with the random interleave. Eight credits cover a credit loop
+of up to 8 cycles, and the loop is 4 cycles for columns 0 and 1 and 6 for
+columns 2 and 3. With eight randomly interleaved sub-boxes per port the chosen
+crossbar reaches only about 5.98, because the six ports' sequence numbers then
+climb together, so the throughput figure holds for up to four sub-boxes per
+port.
+
 Spine
 ~~~~~
 
@@ -180,6 +213,36 @@ port to its release, and the plan needs 9 at worst. Read latency is 3 cycles, or
 4 when a waiting write displaces the read, against a limit of 4. A free reaches
 every bank's counters within 6 cycles (free input register, release unit, spine
 stage, bank count register), well inside the 16-cycle input rule.
+
+Protocol models
+---------------
+
+The counted-write protocol was model-checked in Murphi before the counter
+stage, count unit and release unit were written (``model/murphi``, run by
+``make model``). A message model with two banks, two regions and two steps
+lets every message be delayed and overtaken, and treats a message that a
+state does not expect as an error. A cycle model steps every register of the
+count, clear and done paths, with one bank standing for columns 0 and 1 and one
+for columns 2 and 3. Both check that a region is offered only when every bank
+holds its share and the count is known, that ``rel_count`` is the step's N,
+that a region is released once a step, that no record lands in a region
+between its offer and its free, and that no release is lost.
+
+With the input rule kept, both pass. The cycle model shows that a free returns
+its region to idle at the top within 7 edges and clears the banks' counters
+within 4, and that 9 more stages could be added to the clear path before the
+16-cycle rule breaks. The tenth breaks it because a next-step count then finds
+its region still clearing and is dropped as a duplicate, so the rule rests on
+the top's idle state and not on the counters. When the sender breaks the rule,
+the models found two outcomes that the first draft of the specification got
+wrong: a next-step record that reaches its bank before the bank has its whole
+step-k share is counted in step k, and a next-step count that overtakes the
+step-k count is taken for step k. :doc:`interface` now states both, and the
+error runs of the testbench cover them.
+
+The models leave out the region map, ``map_valid``, resets, the ring, the
+crossbar and queues, the SRAMs and the read path. One run at full size took
+over five minutes and was cut down to counts of 2 and one slot per region.
 
 Memories
 --------
