@@ -9,9 +9,13 @@ $(TOP_DIR)/digest/%: flow/top/%.tcl $(BANK_COMMON) FORCE
 TOP_LEF_FILES = $(LEF_FILES) $(BANK_DIR)/hiu_bank.lef
 TOP_LIB_FILES = $(LIB_FILES) $(BANK_DIR)/hiu_bank_slow.lib
 
+# The bank's abstract and slow view by content, so that a bank run that
+# writes them unchanged starts no top run
+$(TOP_DIR)/digest/bank: $(BANK_DIR)/hiu_bank.lef $(BANK_DIR)/hiu_bank_slow.lib FORCE
+	$(write_digest)
+
 # Outline, banks, grid and pins
-$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/digest/netlist $(TOP_DIR)/digest/floorplan $(BANK_DIR)/hiu_bank.lef \
-    $(BANK_DIR)/hiu_bank_slow.lib
+$(TOP_DIR)/2_1_floorplan.odb: $(TOP_DIR)/digest/netlist $(TOP_DIR)/digest/floorplan $(TOP_DIR)/digest/bank
 	$(call run_stage,top,floorplan,LEF_FILES="$(TOP_LEF_FILES)" LIB_FILES="$(TOP_LIB_FILES)")
 
 $(TOP_DIR)/2_2_pdn.odb: $(TOP_DIR)/2_1_floorplan.odb $(TOP_DIR)/digest/pdn
@@ -80,3 +84,13 @@ $(TOP_DIR)/3_3_detail_place.def: $(TOP_DIR)/3_3_detail_place.odb
 
 .PHONY: top-place
 top-place: $(TOP_DIR)/3_3_detail_place.odb
+
+.PHONY: top-picture
+top-picture: doc/images/hiu_top_placed.png
+
+# The picture is generated: make top-picture writes it from the placed DEF.
+doc/images/hiu_top_placed.png: $(TOP_DIR)/3_3_detail_place.def flow/top/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEF_FILES)" DEF=$< IMAGE=$(abspath $@) \
+	    openroad -exit -no_init flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
