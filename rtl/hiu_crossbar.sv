@@ -1,8 +1,9 @@
 // Crossbar from the six link inputs to the eight banks. The allocator offers
-// each bank with a credit to one asking port, the port accepts up to two
-// offers and drives those records on its two lanes, and every bank picks the
-// one lane that names it into its output register. A bank spends a credit per
-// record and gets it back with each wr_credit pulse.
+// each bank with a credit to one asking port, and the port accepts up to two
+// offers. In the next cycle the port drives the accepted records on its two
+// lanes, and every bank picks the one lane that names it into its output
+// register. A bank's credit is spent at the grant and comes back with each
+// wr_credit pulse.
 module hiu_crossbar (
   input  logic                 clk,
   input  logic                 reset,
@@ -11,7 +12,6 @@ module hiu_crossbar (
   // Link inputs
   input  logic [5:0][7:0]      request,
   output logic [5:0][7:0]      grant,
-  input  logic [5:0][1:0]      lane_valid,
   input  logic [5:0][1:0][7:0] lane_bank,
   input  logic [5:0][1:0][135:0] lane_data,
 
@@ -42,7 +42,7 @@ module hiu_crossbar (
       selected[b] = '0;
       for (int p = 0; p < 6; p++) begin
         for (int l = 0; l < 2; l++) begin
-          select[b][p][l] = lane_valid[p][l] && lane_bank[p][l][b];
+          select[b][p][l] = lane_bank[p][l][b];
           selected[b] |= lane_data[p][l] & {136{select[b][p][l]}};
         end
       end
@@ -77,14 +77,19 @@ module hiu_crossbar (
     end
   end
 
-  // Credits, eight per bank. credit_ok is kept as a register so that the
-  // allocator does not wait for the counter compare.
+  // Credits, eight per bank. A record on the lanes in this cycle was granted
+  // in the cycle before, so its credit is spent, but the counter takes it only
+  // at the next edge. The allocator therefore sees one credit fewer for a bank
+  // that is taking a record, and the acceptance never reaches the counter.
   logic [7:0][3:0] credits;
   logic [7:0][3:0] credits_next;
+  logic [7:0]      credits_one;
+  logic [7:0]      credits_two;
 
   always_comb begin
     for (int b = 0; b < 8; b++) begin
       credits_next[b] = credits[b] - 4'(taken[b]) + 4'(credit_return[b]);
+      credit_ok[b] = taken[b] ? credits_two[b] : credits_one[b];
     end
   end
 
@@ -93,11 +98,13 @@ module hiu_crossbar (
       for (int b = 0; b < 8; b++) begin
         credits[b] <= 4'd8;
       end
-      credit_ok <= '1;
+      credits_one <= '1;
+      credits_two <= '1;
     end else begin
       credits <= credits_next;
       for (int b = 0; b < 8; b++) begin
-        credit_ok[b] <= credits_next[b] != 4'd0;
+        credits_one[b] <= credits_next[b] >= 4'd1;
+        credits_two[b] <= credits_next[b] >= 4'd2;
       end
     end
   end

@@ -1,9 +1,10 @@
 // Input buffer of one link port. A record is written into any free entry of
 // eight, and an age matrix keeps the order, so records for different banks can
 // leave out of order. For each bank we offer the crossbar the oldest entry that
-// names it, accept up to two of the banks that the allocator grants us, and
-// drive the two accepted records out on two lanes, oldest on lane 0. Count
-// records wait here for the count unit, which takes the oldest one.
+// names it, accept up to two of the banks that the allocator grants us and free
+// their entries at once. The two accepted records go out on two lanes in the
+// next cycle, oldest on lane 0. Count records wait here for the count unit,
+// which takes the oldest one.
 module hiu_link_input (
   input  logic                 clk,
   input  logic                 reset,
@@ -21,7 +22,6 @@ module hiu_link_input (
   // Crossbar
   output logic [7:0]           request,
   input  logic [7:0]           grant,
-  output logic [1:0]           lane_valid,
   output logic [1:0][7:0]      lane_bank,
   output logic [1:0][135:0]    lane_data,
 
@@ -86,8 +86,10 @@ module hiu_link_input (
     assign records[e] = entry_record;
   end
 
-  // Oldest entry for each bank
+  // Oldest entry for each bank. behind_bank[b][e] says that an older entry
+  // than e names bank b.
   logic [7:0][DEPTH-1:0] names_bank;
+  logic [7:0][DEPTH-1:0] behind_bank;
   logic [7:0][DEPTH-1:0] oldest_for_bank;
 
   always_comb begin
@@ -98,54 +100,91 @@ module hiu_link_input (
     end
     for (int b = 0; b < 8; b++) begin
       for (int e = 0; e < DEPTH; e++) begin
-        oldest_for_bank[b][e] = names_bank[b][e];
+        behind_bank[b][e] = 1'b0;
         for (int j = 0; j < DEPTH; j++) begin
           if (j != e && names_bank[b][j] && older[j][e]) begin
-            oldest_for_bank[b][e] = 1'b0;
+            behind_bank[b][e] = 1'b1;
           end
         end
+        oldest_for_bank[b][e] = names_bank[b][e] && !behind_bank[b][e];
       end
       request[b] = |names_bank[b];
     end
   end
 
-  // Accept the two oldest of the granted entries
-  logic [DEPTH-1:0] offered;
+  // Age order of the banks' oldest entries, worked out while the allocator
+  // runs, so that only the count below follows the grant. bank_older[c][b]
+  // says that bank c's oldest entry is older than bank b's.
+  logic [7:0][7:0] bank_older;
+
+  always_comb begin
+    for (int b = 0; b < 8; b++) begin
+      for (int c = 0; c < 8; c++) begin
+        bank_older[c][b] = 1'b0;
+        if (c != b) begin
+          for (int e = 0; e < DEPTH; e++) begin
+            bank_older[c][b] |= oldest_for_bank[c][e] && !behind_bank[b][e];
+          end
+        end
+      end
+    end
+  end
+
+  // Accept the two granted banks with the oldest entries
+  logic [7:0]       granted_ahead;
+  logic [7:0]       two_ahead;
+  logic [1:0][7:0]  accepted_bank;
   logic [DEPTH-1:0] first;
   logic [DEPTH-1:0] second;
 
   always_comb begin
-    for (int e = 0; e < DEPTH; e++) begin
-      offered[e] = 1'b0;
-      for (int b = 0; b < 8; b++) begin
-        offered[e] |= grant[b] && oldest_for_bank[b][e];
+    for (int b = 0; b < 8; b++) begin
+      logic [7:0] older_granted;
+      for (int c = 0; c < 8; c++) begin
+        older_granted[c] = grant[c] && bank_older[c][b];
       end
-    end
-    for (int e = 0; e < DEPTH; e++) begin
-      logic [1:0] ahead;
-      ahead = 2'd0;
-      for (int j = 0; j < DEPTH; j++) begin
-        if (j != e && offered[j] && older[j][e] && ahead != 2'd2) begin
-          ahead = ahead + 2'd1;
+      granted_ahead[b] = |older_granted;
+      two_ahead[b] = 1'b0;
+      for (int c = 0; c < 8; c++) begin
+        for (int d = c + 1; d < 8; d++) begin
+          two_ahead[b] |= older_granted[c] && older_granted[d];
         end
       end
-      first[e] = offered[e] && ahead == 2'd0;
-      second[e] = offered[e] && ahead == 2'd1;
+      accepted_bank[0][b] = grant[b] && !granted_ahead[b];
+      accepted_bank[1][b] = grant[b] && granted_ahead[b] && !two_ahead[b];
+    end
+    for (int e = 0; e < DEPTH; e++) begin
+      first[e] = 1'b0;
+      second[e] = 1'b0;
+      for (int b = 0; b < 8; b++) begin
+        first[e] |= accepted_bank[0][b] && oldest_for_bank[b][e];
+        second[e] |= accepted_bank[1][b] && oldest_for_bank[b][e];
+      end
+    end
+  end
+
+  // Lane registers. We read a record from its entry in the cycle after the
+  // entry is freed. A freed entry is written again at the end of that cycle at
+  // the earliest, so the record is still there.
+  logic [1:0][DEPTH-1:0] lane_entry;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      lane_entry <= '0;
+      lane_bank <= '0;
+    end else begin
+      lane_entry <= {second, first};
+      lane_bank <= accepted_bank;
     end
   end
 
   // Lanes
   always_comb begin
-    lane_bank = '0;
     lane_data = '0;
     for (int e = 0; e < DEPTH; e++) begin
-      lane_bank[0] |= bank[e] & {8{first[e]}};
-      lane_bank[1] |= bank[e] & {8{second[e]}};
-      lane_data[0] |= records[e] & {136{first[e]}};
-      lane_data[1] |= records[e] & {136{second[e]}};
+      lane_data[0] |= records[e] & {136{lane_entry[0][e]}};
+      lane_data[1] |= records[e] & {136{lane_entry[1][e]}};
     end
-    lane_valid[0] = |first;
-    lane_valid[1] = |second;
   end
 
   // Oldest count record
@@ -168,13 +207,28 @@ module hiu_link_input (
   end
 
   // Occupancy, age and ready. Ready is set for the next cycle when an entry is
-  // free after this cycle's departures, so a record leaving now makes room for
-  // one arriving next cycle.
+  // free after this cycle's departures and arrival, so a record leaving now
+  // makes room for one arriving next cycle. Every grant has its oldest bank
+  // accepted, so we take any grant as a departure and keep the acceptance and
+  // the link input off most of this path.
   logic [DEPTH-1:0] leaving;
   logic [DEPTH-1:0] occupied_next;
+  logic             departure;
+  logic             free_one;
+  logic             free_two;
 
   assign leaving = first | second | (oldest_count & {DEPTH{count_take}});
   assign occupied_next = (occupied & ~leaving) | write_entry;
+  assign departure = |grant || (count_take && count_request);
+
+  always_comb begin
+    free_one = 1'b0;
+    free_two = 1'b0;
+    for (int e = 0; e < DEPTH; e++) begin
+      free_two |= free_one && !occupied[e];
+      free_one |= !occupied[e];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (reset) begin
@@ -182,7 +236,7 @@ module hiu_link_input (
       ready_state <= 1'b0;
     end else begin
       occupied <= occupied_next;
-      ready_state <= !(&occupied_next);
+      ready_state <= free_two || (free_one && !push) || departure;
     end
   end
 

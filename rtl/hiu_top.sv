@@ -174,7 +174,6 @@ module hiu_top #(
   logic [5:0]              link_ready;
   logic [5:0][7:0]         request;
   logic [5:0][7:0]         grant;
-  logic [5:0][1:0]         lane_valid;
   logic [5:0][1:0][7:0]    lane_bank;
   logic [5:0][1:0][135:0]  lane_data;
   logic [5:0]              count_request;
@@ -196,7 +195,6 @@ module hiu_top #(
       .port_enable   (port_enable),
       .request       (request[p]),
       .grant         (grant[p]),
-      .lane_valid    (lane_valid[p]),
       .lane_bank     (lane_bank[p]),
       .lane_data     (lane_data[p]),
       .count_request (count_request[p]),
@@ -216,7 +214,6 @@ module hiu_top #(
     .scan_en       (scan_en),
     .request       (request),
     .grant         (grant),
-    .lane_valid    (lane_valid),
     .lane_bank     (lane_bank),
     .lane_data     (lane_data),
     .wr_valid      (xbar_valid),
