@@ -164,9 +164,18 @@ module hiu_top #(
     .data_out (lookups_active)
   );
 
+  // We register the AND of the nine synchronized bits, because a path from the
+  // banks' map_ready pins does not fit the link ports' output budget. Link
+  // ready therefore falls one cycle after a map_valid is seen low.
+  logic map_open;
+
+  always_ff @(posedge core_clk) begin
+    map_open <= top_map_valid_core && &bank_map_ready;
+  end
+
   // The synchronizer output falls as soon as core_rst_n is asserted, so every
   // ready below is low at the first edge that sees the reset.
-  assign port_enable = core_reset_n_sync && top_map_valid_core && &bank_map_ready;
+  assign port_enable = core_reset_n_sync && map_open;
 
   // Link inputs
   logic [5:0]              link_valid;
