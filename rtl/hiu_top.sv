@@ -418,7 +418,7 @@ module hiu_top #(
     end
   end
 
-  // Register ring: top, banks 4, 5, 6, 7, 3, 2, 1, 0
+  // Register ring: top, banks 4, 5, 6, 7, 3, 2, 1, 0, then an output hop
   logic [9:0]              chain_valid;
   logic [9:0][RING_W-1:0]  chain_data;
   logic [9:0]              chain_ready;
@@ -430,9 +430,41 @@ module hiu_top #(
   assign chain_valid[0] = ring_in_valid;
   assign chain_data[0] = ring_in_data;
   assign ring_in_ready = chain_ready[0] && ring_reset_n_sync;
-  assign ring_out_valid = chain_valid[9] && ring_reset_n_sync;
-  assign ring_out_data = chain_data[9];
-  assign chain_ready[9] = ring_out_ready;
+
+  // Output hop. Bank 0 sits at the far end of the spine from the ring ports,
+  // so we end the ring in a register of the top instead of wiring
+  // ring_out_ready to the bank. It passes every message unchanged.
+  logic              out_hop_full;
+  logic [RING_W-1:0] out_hop_data;
+  logic              out_hop_ready;
+  logic              out_hop_take;
+
+  assign out_hop_take = chain_valid[9] && out_hop_ready;
+  assign chain_ready[9] = out_hop_ready;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_reset_top) begin
+      out_hop_full <= 1'b0;
+      out_hop_ready <= 1'b0;
+    end else if (out_hop_take) begin
+      out_hop_full <= 1'b1;
+      out_hop_ready <= 1'b0;
+    end else if (out_hop_full && ring_out_ready) begin
+      out_hop_full <= 1'b0;
+      out_hop_ready <= 1'b1;
+    end else begin
+      out_hop_ready <= !out_hop_full;
+    end
+  end
+
+  always_ff @(posedge ring_clk) begin
+    if (out_hop_take) begin
+      out_hop_data <= chain_data[9];
+    end
+  end
+
+  assign ring_out_valid = out_hop_full && ring_reset_n_sync;
+  assign ring_out_data = out_hop_data;
 
   hiu_ring_node #(
     .NODE   (8),
