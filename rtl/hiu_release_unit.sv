@@ -98,21 +98,31 @@ module hiu_release_unit #(
     end
   end
 
-  // Offer and the region taken at the last edge, both kept out of the search
-  logic [REGIONS-1:0] offered;
+  // Offer and the region taken at the last edge, both kept out of the search.
+  // They and the search start are decoded from region numbers, so that
+  // rel_ready only loads the offer registers.
   logic               taken_valid;
+  logic [RB-1:0]      taken_region;
+  logic [REGIONS-1:0] offered;
   logic [REGIONS-1:0] taken;
+  logic [REGIONS-1:0] after_last;
   logic [REGIONS-1:0] complete;
   logic               take;
+
+  always_comb begin
+    for (int r = 0; r < REGIONS; r++) begin
+      offered[r] = rel_region == RB'(r);
+      taken[r] = taken_region == RB'(r);
+      after_last[r] = RB'(r) > rel_region;
+    end
+  end
 
   assign take = rel_valid && rel_ready;
   assign complete = ~released & ~clearing & all_done & ~(offered & {REGIONS{offer_valid}}) & ~(taken & {REGIONS{taken_valid}});
 
   // Round-robin search from the region after the last one offered
-  logic [REGIONS-1:0] after_last;
   logic [REGIONS-1:0] upper;
   logic [REGIONS-1:0] pick;
-  logic [REGIONS-1:0] after_pick;
   logic [RB-1:0]      pick_region;
   logic [12:0]        pick_total;
   logic               pick_valid;
@@ -133,10 +143,6 @@ module hiu_release_unit #(
       end
     end
     pick_valid = |complete;
-    after_pick = '0;
-    for (int r = 1; r < REGIONS; r++) begin
-      after_pick[r] = |(pick & ((REGIONS'(1) << r) - REGIONS'(1)));
-    end
     pick_region = '0;
     pick_total = '0;
     for (int r = 0; r < REGIONS; r++) begin
@@ -154,7 +160,6 @@ module hiu_release_unit #(
     if (reset) begin
       offer_valid <= 1'b0;
       taken_valid <= 1'b0;
-      after_last <= '0;
       rel_region <= '0;
       rel_count <= '0;
     end else begin
@@ -163,7 +168,6 @@ module hiu_release_unit #(
         offer_valid <= pick_valid;
       end
       if (load && pick_valid) begin
-        after_last <= after_pick;
         rel_region <= pick_region;
         rel_count <= pick_total;
       end
@@ -171,10 +175,7 @@ module hiu_release_unit #(
   end
 
   always_ff @(posedge clk) begin
-    taken <= offered;
-    if (load && pick_valid) begin
-      offered <= pick;
-    end
+    taken_region <= rel_region;
   end
 
   // Free. A free taken at the same edge as the rel_ready that took its region
