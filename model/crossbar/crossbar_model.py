@@ -13,9 +13,9 @@ COUNT = BANKS
 CREDITS = 8
 
 # Cycles from a grant until its credit can be spent again. The record takes the
-# crossbar register, the bank's queue and its pop, then the registered wr_credit;
-# columns 2 and 3 add a spine stage each way.
-CREDIT_LOOP = [4, 4, 6, 6, 4, 4, 6, 6]
+# link input's lane register, the crossbar register, the bank's queue and its
+# pop, then the registered wr_credit; columns 2 and 3 add a spine stage each way.
+CREDIT_LOOP = [5, 5, 7, 7, 5, 5, 7, 7]
 
 GOAL = 5.99
 INTERLEAVES = ("round", "random")
