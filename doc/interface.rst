@@ -154,7 +154,8 @@ Every ready output of a domain (``link{p}_ready``, ``rd{b}_req_ready``,
 the first rising edge at which its reset is seen low, and stays low until the
 domain has left reset. Each is a register ANDed with the domain's synchronizer
 output, which falls as soon as the reset input is asserted, and
-``link{p}_ready`` also with the nine synchronized ``map_valid`` bits. ``rel_valid``, ``rd{b}_data_valid`` and
+``link{p}_ready`` also with a register that holds the AND of the nine
+synchronized ``map_valid`` bits. ``rel_valid``, ``rd{b}_data_valid`` and
 ``ring_out_valid`` are low in reset.
 
 ======================= ======================================================
@@ -171,7 +172,7 @@ core reset alone        Empties the link buffers, crossbar, ingress queues,
 ring reset alone        Clears ``map_valid`` at every node and the ring's message
                         registers. Map entries, key tables and box lengths keep
                         their values. The core sees ``map_valid`` fall within
-                        3 core cycles, and ``link{p}_ready`` falls with it.
+                        3 core cycles, and ``link{p}_ready`` falls within 4.
                         Records already in the banks' queues wait there and
                         finish once ``map_valid`` is set again.
 ======================= ======================================================

@@ -191,28 +191,36 @@ Latency
 -------
 
 Uncontended, counted in rising edges from the edge at which a link port
-accepts the record:
+accepts the record (edge 1). The crossbar decides in one cycle and selects in
+the next, because a decision and a 136-bit select did not fit in one period
+together.
 
-===== =========================================== ==============================
-edge  position record                             count record
-===== =========================================== ==============================
-1     in the link input buffer                    in the link input buffer
-2     in the crossbar output register             in the count unit's share register
-3     in the spine register (columns 2 and 3)     in the spine register
-4     in the ingress queue                        in the bank's count register
-5     in the map register (4 with the bypass)     counted, ``done[r]`` set
-6     counted, ``done[r]`` set                    in the release input register
-7     in the release input register (8 after the  on ``rel_valid``
-      spine stage of columns 0 and 1)
-8, 9  on ``rel_valid``, ``rel_region``,
-      ``rel_count``
-===== =========================================== ==============================
+===== ============================ ============================ =========================
+edge  position, columns 0 and 1    position, columns 2 and 3    count record
+===== ============================ ============================ =========================
+1     link buffer                  link buffer                  link buffer
+2     lane register (grant)        lane register (grant)        count holding register
+3     crossbar output register     crossbar output register     share register
+4     ingress queue                spine register               spine or bank count register
+5     map register                 ingress queue                counted, ``done[r]`` set
+6     counted, ``done[r]`` set     map register
+7     spine register on ``done``   counted, ``done[r]`` set
+8     release input register       release input register
+9     ``rel_valid``                ``rel_valid``
+===== ============================ ============================ =========================
 
 The requirement is at most 12 cycles from a region's last record at a link
-port to its release, and the plan needs 9 at worst. Read latency is 3 cycles, or
-4 when a waiting write displaces the read, against a limit of 4. A free reaches
-every bank's counters within 6 cycles (free input register, release unit, spine
-stage, bank count register), well inside the 16-cycle input rule.
+port to its release. The top's RTL was measured at 9 edges for a last position
+record and 8 for a count that comes last, in a simulation of the sizing
+workload. Read latency is 3 cycles, or 4 when a waiting write displaces the
+read, against a limit of 4. A free clears every bank's counters within 4 edges
+and returns its region to idle at the top within 7, well inside the 16-cycle
+input rule.
+
+The credit loop, from a grant to the credit's return to the crossbar, is 5
+cycles for columns 0 and 1 and 7 for columns 2 and 3, inside the eight credits
+of each bank, and the crossbar model gives the same throughput at those
+delays.
 
 Protocol models
 ---------------
