@@ -203,9 +203,9 @@ edge  position, columns 0 and 1    position, columns 2 and 3    count record
 3     crossbar output register     crossbar output register     share register
 4     ingress queue                spine register               spine or bank count register
 5     map register                 ingress queue                counted, ``done[r]`` set
-6     counted, ``done[r]`` set     map register
-7     spine register on ``done``   counted, ``done[r]`` set
-8     release input register       release input register
+6     counted, ``done[r]`` set     map register                 spine register on ``done``
+7     spine register on ``done``   counted, ``done[r]`` set     release input register
+8     release input register       release input register       ``rel_valid``
 9     ``rel_valid``                ``rel_valid``
 ===== ============================ ============================ =========================
 
