@@ -47,7 +47,7 @@ $(BANK_VIEW_SDC): $(BANK_DIR)/1_synth.sdc
 	@grep -v '^[[:space:]]*set_driving_cell' $< > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(BANK_DIR)/hiu_bank_%.lib: $(BANK_DIR)/3_3_detail_place.odb $(BANK_VIEW_SDC) flow/top/bank_views.tcl $(BANK_COMMON)
+$(BANK_DIR)/hiu_bank_%.lib: $(BANK_DIR)/3_3_detail_place.odb $(BANK_VIEW_SDC) $(TOP_DIR)/digest/bank_views
 	@mkdir -p $(TOP_DIR)/logs
 	@echo "hiu_bank: $* timing view"
 	@start=$$(date +%s); \
