@@ -92,8 +92,11 @@ package hiu_ref_model;
       return int'(bank_map[bank][region][9:0]);
     endfunction
 
+    // A limit above 1024 acts as 1024
     function int region_limit(int bank, int region);
-      return int'(bank_map[bank][region][20:10]);
+      int limit;
+      limit = int'(bank_map[bank][region][20:10]);
+      return (limit > SLOTS) ? SLOTS : limit;
     endfunction
 
     function int bank_lookup(int bank, int key);
@@ -281,10 +284,12 @@ package hiu_ref_model;
     endfunction
 
     // Slot order inside a region is free, so a region is compared as a multiset
-    function string check_region(int bank, int region, fifo #(payload_t) data);
+    // Size is the region's arrival count when it was released, since a free may already have
+    // cleared the counters
+    function string check_region(int bank, int region, int size, fifo #(payload_t) data);
       payload_t want[$];
       payload_t seen[$];
-      if (arrivals[bank][region] > 0)
+      if (size > 0)
         for (int i = 0; i < contents[bank][region].size(); i++)
           want.push_back(contents[bank][region].at(i));
       for (int i = 0; i < data.size(); i++)
@@ -299,8 +304,12 @@ package hiu_ref_model;
       return "";
     endfunction
 
-    // Register ring
+    // Register ring; every node sets done, also for an address it does not have
     function bit register_owned(int node, int address);
+      return node >= 0 && node <= TOP_NODE;
+    endfunction
+
+    function bit register_exists(int node, int address);
       if (node < BANKS)
         return address < REGIONS || (address >= ADDR_LX && address <= ADDR_LZ)
             || (address >= ADDR_MAP_VALID && address <= ADDR_ERRORS);
@@ -310,7 +319,7 @@ package hiu_ref_model;
     endfunction
 
     function void register_write(int node, int address, logic [31:0] data);
-      if (!register_owned(node, address))
+      if (!register_exists(node, address))
         return;
       if (address == ADDR_MAP_VALID) begin
         map_valid[node] = data[0];
@@ -336,7 +345,7 @@ package hiu_ref_model;
 
     // Status and error reads depend on synchronizer timing; the bench checks those itself
     function logic [31:0] register_read(int node, int address);
-      if (!register_owned(node, address))
+      if (!register_exists(node, address))
         return '0;
       if (address == ADDR_MAP_VALID || address == ADDR_STATUS)
         return {31'b0, map_valid[node]};

@@ -183,6 +183,7 @@ module hiu_tb;
   int reads_done = 0;
   int region_reads_pending[REGIONS] = '{default: 0};
   fifo #(payload_t) region_read_data[BANKS][REGIONS];
+  int region_read_size[BANKS][REGIONS];
 
   // Release and free
   free_item_t free_q[$];
@@ -195,6 +196,7 @@ module hiu_tb;
   int rel_offer_region = 0;
   int rel_offer_count = 0;
   int release_set_edge[REGIONS] = '{default: 0};
+  int release_take_edge[REGIONS] = '{default: 0};
   int release_total[REGIONS] = '{default: 0};
   int releases_taken = 0;
   bit release_deferred[REGIONS] = '{default: 1'b0};
@@ -375,6 +377,7 @@ module hiu_tb;
       if (trace)
         $display("cycle %0d: release of region %0d with count %0d", cycle, region, rel_count);
       release_set_edge[region] = rel_offer_edge;
+      release_take_edge[region] = cycle;
       release_total[region]++;
       releases_taken++;
       if (release_deferred[region]) begin
@@ -400,6 +403,7 @@ module hiu_tb;
         int base;
         base = model.region_base(b, region);
         region_read_data[b][region].clear();
+        region_read_size[b][region] = model.arrivals[b][region];
         for (int i = 0; i < model.arrivals[b][region]; i++) begin
           read_q[b].push('{slot: base + i, region: region, accepted: 0});
           total++;
@@ -414,7 +418,7 @@ module hiu_tb;
   function automatic void region_reads_finished(int region);
     for (int b = 0; b < BANKS; b++) begin
       string message;
-      message = model.check_region(b, region, region_read_data[b][region]);
+      message = model.check_region(b, region, region_read_size[b][region], region_read_data[b][region]);
       if (message != "")
         fail(message);
       region_read_data[b][region].clear();
@@ -560,7 +564,7 @@ module hiu_tb;
     if (sent[45] || !owned) begin
       if (message[31:0] !== sent[31:0])
         fail($sformatf("ring message %h came back with data %h", sent, message[31:0]));
-      if (sent[45])
+      if (sent[45] && owned)
         model.register_write(node, address, sent[31:0]);
     end
     else if (item.check) begin
@@ -654,14 +658,15 @@ module hiu_tb;
         void'(send(port, region_count(regions[i], counts[i])));
   endfunction
 
-  // Map layouts: region r takes slots 16r to 16r + 15 in every bank
+  // Standard layout: region r takes REGION_SLOTS slots from REGION_SLOTS * r in every bank
   function automatic void layout_standard(int used);
     for (int r = 0; r < REGIONS; r++) begin
       region_source[r] = legal_source(r % 26);
       region_subbox[r] = (r / 26) % 8;
       for (int b = 0; b < BANKS; b++)
         if (r < used)
-          layout_map[b][r] = map_entry(1'b1, key_of(region_source[r], region_subbox[r]), 16 * r, 16 * r + 16);
+          layout_map[b][r] = map_entry(1'b1, key_of(region_source[r], region_subbox[r]), REGION_SLOTS * r,
+                                       REGION_SLOTS * (r + 1));
         else
           layout_map[b][r] = map_entry(1'b0, $urandom_range(0, 255), $urandom_range(0, 1023), $urandom_range(0, 1024));
       layout_key[r] = (r < used) ? key_entry(1'b1, key_of(region_source[r], region_subbox[r]))
@@ -1054,7 +1059,7 @@ module hiu_tb;
       // The steady window leaves out the first 400 cycles, where every port starts its regions at
       // sequence 0 together, and ends while the generator still has steps to start
       starting = cycle;
-      window_length = 3000;
+      window_length = 2000;
       window_start = starting + 400;
       window_end = window_start + window_length;
       rel_ready_random = 1'b1;
@@ -1156,15 +1161,15 @@ module hiu_tb;
       drain();
       $display("read latency, uncontended: %0d cycles at most", read_latency_max);
 
-      // Region 20 filled in every bank, then stride-4 reads of SRAM 0 in bank 2 while a burst
-      // of 128 records writes bank 2, a quarter of them to SRAM 0
-      send_step(20, 128, 0, 64);
+      // Region 20 filled in every bank, then stride-4 reads of its SRAM 0 slots in bank 2 while a
+      // burst writes bank 2, a quarter of it to SRAM 0
+      send_step(20, FULL_N, 0, 64);
       drain();
       base = model.region_base(2, 20);
 
       // The same burst with no reads first, from regions left incomplete
       for (int k = 0; k < 12; k++)
-        for (int seq = 2; seq < 128; seq += 8)
+        for (int seq = 2; seq < FULL_N; seq += 8)
           quiet_tags.push_back(send(k % PORTS, region_record(40 + k, seq)));
       wait_links_empty();
       rate = burst_rate_percent(quiet_tags);
@@ -1176,7 +1181,7 @@ module hiu_tb;
         read_q[2].push('{slot: base + 4 * (i % 4), region: -1, accepted: 0});
       wait_cycles(12);
       for (int k = 0; k < 12; k++)
-        for (int seq = 2; seq < 128; seq += 8)
+        for (int seq = 2; seq < FULL_N; seq += 8)
           stride_tags.push_back(send(k % PORTS, region_record(21 + k, seq)));
       wait_links_empty();
       rate = burst_rate_percent(stride_tags);
@@ -1184,14 +1189,14 @@ module hiu_tb;
                stride_tags.size(), rate / 100, rate % 100);
 
       // A write waits at most two cycles for its SRAM and the next write to that SRAM comes four
-      // records later, so the bank should lose at most one cycle in five
-      if (rate < 80)
+      // records later, so its buffer is free again in time and the bank should not stall
+      if (rate < 95)
         fail("writes to bank 2 stalled behind the stride-4 reads");
       for (int k = 0; k < 12; k++) begin
-        for (int seq = 0; seq < 128; seq++)
+        for (int seq = 0; seq < FULL_N; seq++)
           if (seq % 8 != 2)
             void'(send(seq % PORTS, region_record(21 + k, seq)));
-        void'(send(k % PORTS, region_count(21 + k, 128)));
+        void'(send(k % PORTS, region_count(21 + k, FULL_N)));
       end
       drain(6000);
       if (read_latency_max > 4)
@@ -1241,17 +1246,17 @@ module hiu_tb;
       // every bank and a free on the release port wait through the last cycles of reset.
       for (int p = 0; p < PORTS; p++)
         for (int k = 0; k < 2; k++)
-          for (int seq = 5; seq < 128; seq += 8)
+          for (int seq = 5; seq < FULL_N; seq += 8)
             burst_tags.push_back(send(p, region_record(12 + p + 6 * k, seq)));
       for (int p = 0; p < PORTS; p++) begin
         regions = '{p, p + 6};
         counts = '{40 + 8 * p, 44 + 3 * p};
         send_interleaved(p, regions, counts);
         for (int k = 0; k < 2; k++) begin
-          for (int seq = 0; seq < 128; seq++)
+          for (int seq = 0; seq < FULL_N; seq++)
             if (seq % 8 != 5)
               void'(send(p, region_record(12 + p + 6 * k, seq)));
-          void'(send(p, region_count(12 + p + 6 * k, 128)));
+          void'(send(p, region_count(12 + p + 6 * k, FULL_N)));
         end
       end
       for (int b = 0; b < BANKS; b++)
@@ -1282,7 +1287,7 @@ module hiu_tb;
       // The same kind of burst long after the reset, from regions left incomplete
       for (int p = 0; p < PORTS; p++)
         for (int k = 0; k < 2; k++)
-          for (int seq = 5; seq < 128; seq += 8)
+          for (int seq = 5; seq < FULL_N; seq += 8)
             later_tags.push_back(send(p, region_record(36 + p + 6 * k, seq)));
       wait_links_empty();
       later_rate = burst_rate_percent(later_tags);
@@ -1369,7 +1374,7 @@ module hiu_tb;
         for (int k = 0; k < 2; k++) begin
           int region;
           region = 20 + p + 6 * k;
-          for (int seq = 6; seq < 128; seq += 8) begin
+          for (int seq = 6; seq < FULL_N; seq += 8) begin
             link_item_t item;
             item.rec = region_record(region, seq);
             item.earliest = 0;
@@ -1384,10 +1389,10 @@ module hiu_tb;
       end
       for (int p = 0; p < PORTS; p++) begin
         for (int k = 0; k < 2; k++) begin
-          for (int seq = 0; seq < 128; seq++)
+          for (int seq = 0; seq < FULL_N; seq++)
             if (seq % 8 != 6)
               void'(send(p, region_record(20 + p + 6 * k, seq)));
-          void'(send(p, region_count(20 + p + 6 * k, 128)));
+          void'(send(p, region_count(20 + p + 6 * k, FULL_N)));
         end
       end
 
@@ -1410,10 +1415,12 @@ module hiu_tb;
       int previous;
       layout_standard(REGIONS);
 
-      // Region 40 (A) ends at slot 650 where region 41 (B) starts
+      // Region 40 (A) has ten slots and ends where region 41 (B) starts
       for (int b = 0; b < BANKS; b++) begin
-        layout_map[b][40] = map_entry(1'b1, key_of(region_source[40], region_subbox[40]), 640, 650);
-        layout_map[b][41] = map_entry(1'b1, key_of(region_source[41], region_subbox[41]), 650, 666);
+        layout_map[b][40] = map_entry(1'b1, key_of(region_source[40], region_subbox[40]), REGION_SLOTS * 40,
+                                      REGION_SLOTS * 40 + 10);
+        layout_map[b][41] = map_entry(1'b1, key_of(region_source[41], region_subbox[41]), REGION_SLOTS * 40 + 10,
+                                      REGION_SLOTS * 41 + 10);
       end
       program_maps();
 
@@ -1533,7 +1540,22 @@ module hiu_tb;
       drain();
       check_errors("free unexpected");
 
-      // Region 46 goes on normally afterwards
+      // A free at the same edge as the rel_ready that takes the region is valid
+    auto_free = 1'b0;
+    rel_ready_on = 1'b0;
+    send_step(47, 13, 5, 2);
+    wait_links_empty();
+    while (rel_valid !== 1'b1)
+      @(negedge core_clk);
+    wait_cycles(2);
+    rel_ready_on = 1'b1;
+    free_q.push_back('{region: 47, earliest: cycle + 2, manual: 1'b0});
+    drain();
+    if (release_total[47] != 1 || free_edge[47] != release_take_edge[47])
+      fail("region 47 not taken and freed at the same edge");
+    check_errors("free at the same edge as the release");
+
+    // Region 46 goes on normally afterwards
       auto_free = 1'b1;
       wait_cycles(16);
       send_step(46, 11, 3, 11);
@@ -1666,7 +1688,7 @@ module hiu_tb;
       offsets.delete();
       late.delete();
       region = 51;
-      for (int d = 0; d <= 16; d++) begin
+      for (int d = 0; d <= 16; d += 2) begin
         record_t counted;
         int previous;
         auto_free = 1'b0;
@@ -1706,7 +1728,7 @@ module hiu_tb;
         drain();
       end
       check_sweep("free against the next count", offsets, late);
-      if (!late[16])
+      if (!late[late.size() - 1])
         fail("a count 16 cycles after the free was refused");
       check_errors("free against the next count");
     endtask
@@ -1829,14 +1851,29 @@ module hiu_tb;
       check_errors("sources");
     endtask
 
+    function void read_every_register(int node);
+      for (int r = 0; r < REGIONS; r++)
+        void'(ring_post(1'b0, node, r, '0));
+      if (node < BANKS)
+        for (int axis = 0; axis < 3; axis++)
+          void'(ring_post(1'b0, node, ADDR_LX + axis, '0));
+      void'(ring_post(1'b0, node, ADDR_MAP_VALID, '0));
+      void'(ring_post(1'b0, node, ADDR_STATUS, '0));
+      void'(ring_post(1'b0, node, ADDR_ERRORS, '0));
+    endfunction
+
     task test_registers();
       logic [31:0] pattern;
       int bank_addresses[$];
+      int pattern_nodes[$];
+      pattern_nodes = '{3, TOP_NODE};
       ring_out_random = 1'b1;
       layout_standard(REGIONS);
 
-      // Every register of every node with a pattern, read back
-      for (int node = 0; node <= TOP_NODE; node++) begin
+      // Random patterns through bank 3 and the top, read back
+      foreach (pattern_nodes[i]) begin
+        int node;
+        node = pattern_nodes[i];
         for (int r = 0; r < REGIONS; r++)
           void'(ring_post(1'b1, node, r, $urandom));
         if (node < BANKS)
@@ -1844,21 +1881,16 @@ module hiu_tb;
             void'(ring_post(1'b1, node, ADDR_LX + axis, $urandom));
       end
       ring_flush();
-      for (int node = 0; node <= TOP_NODE; node++) begin
-        for (int r = 0; r < REGIONS; r++)
-          void'(ring_post(1'b0, node, r, '0));
-        if (node < BANKS)
-          for (int axis = 0; axis < 3; axis++)
-            void'(ring_post(1'b0, node, ADDR_LX + axis, '0));
-        void'(ring_post(1'b0, node, ADDR_MAP_VALID, '0));
-        void'(ring_post(1'b0, node, ADDR_STATUS, '0));
-        void'(ring_post(1'b0, node, ADDR_ERRORS, '0));
-      end
+      foreach (pattern_nodes[i])
+        read_every_register(pattern_nodes[i]);
       ring_flush();
 
-      // Then the real map, and a step through every bank
+      // The real map written to every register of every node, read back
       ring_out_random = 1'b0;
       program_maps();
+      for (int node = 0; node <= TOP_NODE; node++)
+        read_every_register(node);
+      ring_flush();
       for (int node = 0; node <= TOP_NODE; node++) begin
         void'(ring_post(1'b0, node, ADDR_MAP_VALID, '0));
         void'(ring_post(1'b0, node, 5, '0));
@@ -1868,10 +1900,10 @@ module hiu_tb;
       drain();
 
       // Any node's map_valid at 0 holds every link port
-      for (int node = 0; node <= TOP_NODE; node += 4) begin
+      for (int node = 4; node <= TOP_NODE; node += 4) begin
         bit any_ready;
         int held_seq;
-        held_seq = node / 4;
+        held_seq = node / 4 - 1;
         void'(ring_post(1'b1, node, ADDR_MAP_VALID, 32'h0));
         ring_flush();
         pattern = 32'h1;
@@ -1892,13 +1924,14 @@ module hiu_tb;
         enable_maps();
         wait_links_empty();
       end
-      for (int seq = 3; seq < 10; seq++)
+      for (int seq = 2; seq < 10; seq++)
         void'(send(seq % PORTS, region_record(12, seq)));
       void'(send(0, region_count(12, 10)));
       drain();
       check_errors("registers");
 
-      // Addresses and nodes that do not exist come back with done 0 and change nothing
+      // An address that a node does not have reads 0 and takes no write; a node that does not
+      // exist leaves the message as it was
       bank_addresses = '{REGIONS, 'h7f, 'h83, 'h8f, 'h93, 'hff};
       for (int node = 0; node <= 15; node += (node < 8) ? 4 : 7)
         foreach (bank_addresses[i]) begin

@@ -10,6 +10,10 @@ package hiu_tb_pkg;
   localparam int SLOTS = 1024;
   localparam int TOP_NODE = 8;
 
+  // Slots of one region in the bench's standard layout, and the count that fills them
+  localparam int REGION_SLOTS = SLOTS / REGIONS;
+  localparam int FULL_N = 8 * REGION_SLOTS;
+
   typedef logic [143:0] record_t;
   typedef logic [127:0] payload_t;
   typedef logic [RING_W-1:0] ring_msg_t;
