@@ -80,8 +80,8 @@ for {set bank 0} {$bank < 8} {incr bank} {
     lappend core_chains [expr {6 * $bank}] [expr {6 * $bank + 1}] [expr {6 * $bank + 2}] [expr {6 * $bank + 3}]
     lappend ring_chains [expr {6 * $bank + 4}] [expr {6 * $bank + 5}]
 }
-lappend core_chains 48 49 50 51 52 53 54
-lappend ring_chains 55
+lappend core_chains 48 49 50 51 52 53 54 55 56 57 58
+lappend ring_chains 59
 set core_scan_in [get_ports [lmap chain $core_chains {string cat scan_in\[ $chain \]}]]
 set core_scan_out [get_ports [lmap chain $core_chains {string cat scan_out\[ $chain \]}]]
 set ring_scan_in [get_ports [lmap chain $ring_chains {string cat scan_in\[ $chain \]}]]

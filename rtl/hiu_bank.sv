@@ -4,7 +4,7 @@
 // the read port shares the SRAMs with the write buffers. The bank is placed
 // eight times from one layout, so its ring node number comes in on node_id.
 module hiu_bank #(
-  parameter int REGIONS = 64,
+  parameter int REGIONS = 76,
   localparam int RB = $clog2(REGIONS),
   localparam int RING_W = 46,
   localparam int BANK_CHAINS = 6

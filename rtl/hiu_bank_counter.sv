@@ -5,7 +5,7 @@
 // arrival is judged against a count that lands beside it. The slot is the base
 // plus the arrival count before the increment.
 module hiu_bank_counter #(
-  parameter int REGIONS = 64,
+  parameter int REGIONS = 76,
   localparam int RB = $clog2(REGIONS)
 ) (
   input  logic               clk,

@@ -6,7 +6,7 @@
 // map_valid is high, so the ring-clock map entries are read as a qualified
 // crossing.
 module hiu_bank_map #(
-  parameter int REGIONS = 64,
+  parameter int REGIONS = 76,
   localparam int RB = $clog2(REGIONS)
 ) (
   input  logic                    clk,

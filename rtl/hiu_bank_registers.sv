@@ -1,7 +1,7 @@
 // Ring registers of a bank, on ring_clk: the region map, the box lengths,
 // map_valid, the lookup status and the sticky errors
 module hiu_bank_registers #(
-  parameter int REGIONS = 64
+  parameter int REGIONS = 76
 ) (
   input  logic                     clk,
   input  logic                     reset,

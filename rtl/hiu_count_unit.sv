@@ -4,7 +4,7 @@
 // stored and sent to every bank as that bank's share, N/8 + (b < N%8); any
 // other count is dropped with count_key_miss or count_duplicate.
 module hiu_count_unit #(
-  parameter int REGIONS = 64,
+  parameter int REGIONS = 76,
   localparam int RB = $clog2(REGIONS)
 ) (
   input  logic                    clk,

@@ -5,7 +5,7 @@
 // to every bank, and the region stays clearing until each bank's done flag has
 // been seen low since the free, so no stale flag can release it twice.
 module hiu_release_unit #(
-  parameter int REGIONS = 64,
+  parameter int REGIONS = 76,
   localparam int RB = $clog2(REGIONS)
 ) (
   input  logic                      clk,

@@ -3,10 +3,10 @@
 // columns 2 and 3, done flags from columns 0 and 1, and the count, clear and
 // credit paths that cross the spine each take one register stage.
 module hiu_top #(
-  localparam int REGIONS = 64,
+  localparam int REGIONS = 76,
   localparam int RB = $clog2(REGIONS),
   localparam int RING_W = 46,
-  localparam int SCAN_W = 56
+  localparam int SCAN_W = 60
 ) (
   input  logic              core_clk,
   input  logic              ring_clk,

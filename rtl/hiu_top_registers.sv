@@ -1,7 +1,7 @@
 // Ring registers of the top (node 8), on ring_clk: the key table, map_valid,
 // the lookup status and the sticky errors
 module hiu_top_registers #(
-  parameter int REGIONS = 64
+  parameter int REGIONS = 76
 ) (
   input  logic                    clk,
   input  logic                    reset,
