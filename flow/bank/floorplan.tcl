@@ -2,18 +2,19 @@ source [file join [file dirname [info script]] .. common open.tcl]
 check_constraints
 
 # Outline
-# The width keeps four banks and their channels in the top's 606 um. The
-# height comes from the first synthesis: 9,150 um2 of cells, taps and SRAMs as
-# placed, and about 300 more from the tree and hold repair, make 56% of
-# 144 x 116.6 um. It is a whole number of 2.16 um steps (eight rows), so rail
-# pairs and the vertical tracks of M3 to M6 all end on the edge.
-set die_width 144.0
-set die_height 116.64
+# From the synthesis at REGIONS = 76: about 9,630 um2 of cells, taps and SRAMs
+# as placed, and about 300 more from the tree and hold repair, make 56% of
+# 149.4 x 118.8 um. The width is the first 144 um plus one 5.4 um strap pitch,
+# so the M5 straps keep their place against the east pair of SRAMs, and the
+# height is a whole number of 2.16 um steps (eight rows), so rail pairs and
+# the vertical tracks of M3 to M6 all end on the edge.
+set die_width 149.4
+set die_height 118.8
 # The rows begin one site in from the west edge and end where the site grid
 # ends, 36 nm short of the east edge, so that no rail touches the die edge
 # and becomes a pin.
 initialize_floorplan -die_area [list 0 0 $die_width $die_height] \
-    -core_area [list 0.054 0 143.964 $die_height] -site asap7sc7p5t
+    -core_area [list 0.054 0 149.364 $die_height] -site asap7sc7p5t
 source $::env(PLATFORM_DIR)/openRoad/make_tracks.tcl
 set_routing_layers -signal M2-M6 -clock M4-M6
 

@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] .. common open.tcl]
+check_constraints
 
 # Banks
 set block [ord::get_db_block]

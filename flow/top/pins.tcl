@@ -34,13 +34,30 @@ foreach inst [$block getInsts] {
 set spine_south [tcl::mathfunc::max {*}$row_top]
 set spine_north [tcl::mathfunc::min {*}$row_bottom]
 
-# West edge: links and clocks
+# Scan ports by column
+# The chains of the banks in columns 0 and 1 (banks 0, 1, 4 and 5) leave on
+# the west edge. Across the die to the east edge their scan_out paths missed
+# the functional 40% budget by up to 54 ps at placement.
+set west_scan {}
+foreach bank {0 1 4 5} {
+    for {set chain [expr {6 * $bank}]} {$chain < 6 * $bank + 6} {incr chain} {
+        lappend west_scan "scan_in\[$chain\]" "scan_out\[$chain\]"
+    }
+}
+set east_scan {}
+foreach name [port_names scan_in* scan_out*] {
+    if {[lsearch -exact $west_scan $name] < 0} {
+        lappend east_scan $name
+    }
+}
+
+# West edge: links, clocks and the western scan chains
 # The router sits west of the die; the link buffers are at the spine's west end.
-set west_pins [port_names link* core_clk ring_clk]
+set west_pins [concat [port_names link* core_clk ring_clk] $west_scan]
 set_io_pin_constraint -pin_names $west_pins -region left:$spine_south-$spine_north
 
-# East edge: release, ring, resets and scan
-set east_pins [port_names rel_* ring_in_* ring_out_* core_rst_n ring_rst_n scan_*]
+# East edge: release, ring, resets, scan enable and the other scan chains
+set east_pins [concat [port_names rel_* ring_in_* ring_out_* core_rst_n ring_rst_n scan_en] $east_scan]
 set_io_pin_constraint -pin_names $east_pins -region right:$spine_south-$spine_north
 
 # Read ports

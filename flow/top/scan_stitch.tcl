@@ -52,11 +52,11 @@ proc band_chains {insts count} {
 }
 
 # Chains
-# The top's chains 0 to 6 take core_clk and chain 7 ring_clk, on scan ports
-# 48 to 55; the banks' chains pass straight through on ports 0 to 47.
+# The top's chains 0 to 10 take core_clk and chain 11 ring_clk, on scan ports
+# 48 to 59; the banks' chains pass straight through on ports 0 to 47.
 set first_port 48
 set chains {}
-foreach chain [band_chains $flops(core_clk) 7] {
+foreach chain [band_chains $flops(core_clk) 11] {
     lappend chains core_clk $chain
 }
 foreach chain [band_chains $flops(ring_clk) 1] {
