@@ -331,6 +331,47 @@ has eight. The scan ports stand in the RTL, and the chains are stitched by
 location after a first global placement. Clock gates are ``ICGx1`` cells behind
 the wrapper ``hiu_clock_gate``, with the test enable on ``scan_en``.
 
+Size
+----
+
+The sizing parameter is REGIONS, the number of import regions per bank. The
+plan asked for the value between 48 and 96 that brings the placed bank nearest
+22,000 cells. A region costs about 170 synthesized cells in a bank (arrival and
+expected counters, a map entry with its key compare and slot limit, a clock
+gate and a done flag), and placement adds 12 to 13% for port buffers, repair
+and scan. The sweep in run 2 of ``runs/`` placed 18,394 cells at 64, 20,854 at
+76 and 21,655 at 80, before the clock tree and hold buffers, so REGIONS is 76
+and every region field is 7 bits wide.
+
+At REGIONS = 76 (run 5):
+
+================================= ============ ==========================
+item                              bank         top's own logic
+================================= ============ ==========================
+synthesized cells                 18,434       45,217
+flip-flops                        6,352        13,269
+standard cells as placed          20,828       56,408
+standard-cell area as placed      3,896 um2    9,457 um2
+SRAM area                         5,618 um2    (in the banks)
+================================= ============ ==========================
+
+The bank's flip-flops are close to the plan's estimate (ring registers 2,400,
+counters 1,860, ingress queue 1,110, write buffers 560, pipeline and read
+port 400). The top's own logic is far above its estimate of 18,000 cells. The
+six link buffers, eight records deep with two lanes each as the crossbar
+sizing requires, are about 22,500 cells and 7,350 flip-flops alone, and the
+release unit with 608 done inputs and seen-low bits is another 7,000. We keep
+that function, so the whole block is about 223,000 placed cells before the
+clock trees, against the customer's estimate of 195,000.
+
+Utilization is (standard cells + taps + macros) / core area, measured at the
+final database without fill or decap. The bank had 9,610 um2 of cells, taps
+and SRAMs at placement, and the tree and hold repair add about 300 um2, so
+56% needs a core of about 17,700 um2. We keep the width a multiple of the
+5.4 um M5 strap pitch, so that the straps keep their place against both SRAM
+pairs, and the height a multiple of 2.16 um (eight rows): 149.4 x 118.8 um
+(core 149.31 x 118.8 um, 17,738 um2). The bank placed at 54.1% there.
+
 Floorplan
 ---------
 
@@ -338,13 +379,13 @@ Bank
 ~~~~
 
 The bank's own frame has its spine edge on the north and its read edge on the
-south. The four SRAMs form two pairs, flush with the south edge and with the
-west and east edges. Each pair is mirrored (MY and R0) so that both pin edges
+south, and its outline is 149.4 x 118.8 um. The four SRAMs form two pairs,
+flush with the south edge and with the west and east edges. Each pair is mirrored (MY and R0) so that both pin edges
 face a shared 16 um channel, which holds the write buffers and the read
-select. A 26 um strip along the north edge holds the ingress queue and the
-counters next to the write, count and done pins, and the 45 um column between
-the pairs holds the region map, the ring registers and the read port, whose
-pins sit on the south edge of that column.
+select. A 34.8 um strip along the north edge holds the ingress queue and the
+counters next to the write, count and done pins, and the 50.4 um column
+between the pairs holds the region map, the ring registers and the read port,
+whose pins sit on the south edge of that column.
 
 =================== =============================================================
 edge (bank frame)   pins
@@ -356,14 +397,19 @@ south (read)        read request and read data
 Top
 ~~~
 
-The top die is about 606 x 300 um. Banks 0 to 3 form the lower row, west to
-east, placed R0. Banks 4 to 7 form the upper row, placed MX, so every bank's
-spine edge faces the 64 um spine and its read edge faces the die edge. The
-columns are 150 um apart with 6 um channels. At its west end the spine carries
+The top die is 627.6 x 315.36 um, which follows from the bank: four banks
+and five 6 um gaps across, two banks, the 64 um spine and two margins of
+about 6 um up. Banks 0 to 3 form the lower row, west to east, placed R0.
+Banks 4 to 7 form the upper row, placed MX, so every bank's spine edge faces
+the spine and its read edge faces the die edge. The columns are 155.4 um
+apart with 6 um channels. At its west end the spine carries
 about 1,300 east-west nets on M4 and M6, since M7 runs north-south over the
 banks. The link and clock ports sit on the 64 um of the west edge beside the
 spine, on M4 and M6 alternately, and the release, ring, reset and scan ports on
-the east edge.
+the east edge. The scan ports of the banks in columns 0 and 1 are the
+exception: they sit on the west edge with the link ports, because from banks
+0 and 4 a chain's last flip-flop is too far from the east edge for the
+functional port budget (run 6).
 
 Power
 -----
