@@ -355,9 +355,10 @@ standard-cell area as placed      3,896 um2    9,457 um2
 SRAM area                         5,618 um2    (in the banks)
 ================================= ============ ==========================
 
-The bank's flip-flops are close to the plan's estimate (ring registers 2,400,
-counters 1,860, ingress queue 1,110, write buffers 560, pipeline and read
-port 400). The top's own logic is far above its estimate of 18,000 cells. The
+The bank's flip-flops are close to the plan's estimate. A synthesis that kept
+the hierarchy, at REGIONS = 64, split them as ring registers 2,018, counters
+1,564, ingress queue 1,113, write buffers 556, and map register, read port and
+ring hop 425. The top's own logic is far above its estimate of 18,000 cells. The
 six link buffers, eight records deep with two lanes each as the crossbar
 sizing requires, are about 22,500 cells and 7,350 flip-flops alone, and the
 release unit with 608 done inputs and seen-low bits is another 7,000. We keep
