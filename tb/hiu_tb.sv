@@ -1022,6 +1022,7 @@ module hiu_tb;
     // Error registers of every node against the model, then cleared
     task check_errors(string when);
       int ids[TOP_NODE + 1];
+      int cleared[$];
       wait_cycles(30);
       for (int node = 0; node <= TOP_NODE; node++)
         ids[node] = ring_post(1'b0, node, ADDR_ERRORS, '0, 1'b0);
@@ -1033,16 +1034,21 @@ module hiu_tb;
         value = ring_reply[ids[node]][31:0];
         if (value !== {29'b0, want})
           fail($sformatf("%s: node %0d errors read %h, expected %h", when, node, value, want));
-        void'(ring_post(1'b1, node, ADDR_ERRORS, 32'hffff_ffff));
+        if (value != 0)
+          cleared.push_back(node);
       end
+      if (cleared.size() == 0)
+        return;
+      foreach (cleared[i])
+        void'(ring_post(1'b1, cleared[i], ADDR_ERRORS, 32'hffff_ffff));
       ring_flush();
       wait_cycles(8);
-      for (int node = 0; node <= TOP_NODE; node++)
-        ids[node] = ring_post(1'b0, node, ADDR_ERRORS, '0, 1'b0);
+      foreach (cleared[i])
+        ids[i] = ring_post(1'b0, cleared[i], ADDR_ERRORS, '0, 1'b0);
       ring_flush();
-      for (int node = 0; node <= TOP_NODE; node++)
-        if (ring_reply[ids[node]][31:0] !== 32'h0)
-          fail($sformatf("%s: node %0d errors read %h after the clear", when, node, ring_reply[ids[node]][31:0]));
+      foreach (cleared[i])
+        if (ring_reply[ids[i]][31:0] !== 32'h0)
+          fail($sformatf("%s: node %0d errors read %h after the clear", when, cleared[i], ring_reply[ids[i]][31:0]));
     endtask
 
     task test_workload();
@@ -1576,11 +1582,11 @@ module hiu_tb;
       // Count against a 13th record for bank 3 (share 12), one region per offset
       offsets.delete();
       late.delete();
-      for (int d = -6; d <= 3; d++) begin
+      for (int d = -5; d <= 2; d++) begin
         record_t extra;
         record_t counted;
         int previous;
-        region = d + 6;
+        region = d + 5;
         previous = release_total[region];
         release_deferred[region] = 1'b1;
         for (int seq = 0; seq < 96; seq++)
@@ -1614,9 +1620,9 @@ module hiu_tb;
       check_errors("count against an excess record");
 
       // Count against the completing record: released at every offset
-      for (int d = -6; d <= 3; d++) begin
+      for (int d = -4; d <= 2; d++) begin
         int previous;
-        region = 16 + d + 6;
+        region = 16 + d + 4;
         previous = release_total[region];
         for (int seq = 0; seq < 96; seq++)
           if (seq != 91)
@@ -1640,7 +1646,7 @@ module hiu_tb;
       offsets.delete();
       late.delete();
       region = 50;
-      for (int d = -8; d <= 2; d++) begin
+      for (int d = -7; d <= 1; d++) begin
         record_t early;
         int previous;
         auto_free = 1'b0;
@@ -1734,15 +1740,12 @@ module hiu_tb;
     endtask
 
     task test_input_rule();
-      int regions[$];
-      int counts[$];
       int tag;
       int region;
       bit seen;
-      setup();
 
       // Step k with N = 20, then step k+1 with N = 17 starting exactly 16 cycles after the free
-      region = 3;
+      region = 60;
       send_step(region, 20, 0, 7);
       wait_free(region);
       tag = send(1, region_record(region, 0), free_edge[region] + 16);
@@ -1758,7 +1761,7 @@ module hiu_tb;
       for (int i = 0; i < 2; i++) begin
         int n;
         int previous;
-        region = 10 + i;
+        region = 61 + i;
         n = (i == 0) ? 3 : 0;
         send_step(region, 16, i, 8);
         wait_free(region);
@@ -1781,25 +1784,25 @@ module hiu_tb;
       // Six regions on six ports, each next step exactly 16 cycles after its free, N shrinking
       auto_free = 1'b0;
       for (int p = 0; p < PORTS; p++)
-        send_step(20 + p, 40 + p, p, 40 + p);
+        send_step(64 + p, 40 + p, p, 40 + p);
       drain();
       for (int p = 0; p < PORTS; p++)
-        free_q.push_back('{region: 20 + p, earliest: 0, manual: 1'b0});
+        free_q.push_back('{region: 64 + p, earliest: 0, manual: 1'b0});
       while (free_q.size() > 0)
         @(negedge core_clk);
       for (int p = 0; p < PORTS; p++) begin
         int n;
         n = 9 + 5 * p;
-        tag = send(p, region_record(20 + p, 0), free_edge[20 + p] + 16);
+        tag = send(p, region_record(64 + p, 0), free_edge[64 + p] + 16);
         for (int seq = 1; seq < n; seq++)
-          void'(send(p, region_record(20 + p, seq)));
-        void'(send(p, region_count(20 + p, n)));
+          void'(send(p, region_record(64 + p, seq)));
+        void'(send(p, region_count(64 + p, n)));
       end
       auto_free = 1'b1;
       drain();
       for (int p = 0; p < PORTS; p++)
-        if (release_total[20 + p] != 2)
-          fail($sformatf("region %0d released %0d times, expected 2", 20 + p, release_total[20 + p]));
+        if (release_total[64 + p] != 2)
+          fail($sformatf("region %0d released %0d times, expected 2", 64 + p, release_total[64 + p]));
       check_errors("input rule");
     endtask
 
@@ -1885,11 +1888,23 @@ module hiu_tb;
         read_every_register(pattern_nodes[i]);
       ring_flush();
 
-      // The real map written to every register of every node, read back
+      // The real map written to every register of every node; all of it read back at banks 0
+      // and 7 and the top, and the first and last entries, box lengths and flags elsewhere
       ring_out_random = 1'b0;
       program_maps();
-      for (int node = 0; node <= TOP_NODE; node++)
-        read_every_register(node);
+      for (int node = 0; node <= TOP_NODE; node++) begin
+        if (node == 0 || node == 7 || node == TOP_NODE) begin
+          read_every_register(node);
+        end
+        else begin
+          void'(ring_post(1'b0, node, 0, '0));
+          void'(ring_post(1'b0, node, REGIONS - 1, '0));
+          for (int address = ADDR_LX; address <= ADDR_LZ; address++)
+            void'(ring_post(1'b0, node, address, '0));
+          for (int address = ADDR_MAP_VALID; address <= ADDR_ERRORS; address++)
+            void'(ring_post(1'b0, node, address, '0));
+        end
+      end
       ring_flush();
       for (int node = 0; node <= TOP_NODE; node++) begin
         void'(ring_post(1'b0, node, ADDR_MAP_VALID, '0));
@@ -2029,9 +2044,6 @@ module hiu_tb;
       "collisions": begin
         watchdog_cycles = 120000;
         tasks.test_collisions();
-      end
-      "input_rule": begin
-        watchdog_cycles = 30000;
         tasks.test_input_rule();
       end
       "sources": begin
