@@ -63,10 +63,10 @@
       "+test=ring_reset",
       "+test=errors",
       "+test=collisions",
-      "+test=input_rule",
       "+test=sources",
       "+test=registers"
-    ]
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/interface.rst",
   "model": "tb/hiu_ref_model.sv",

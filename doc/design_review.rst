@@ -37,9 +37,9 @@ First review
      - Counters are cleared by the scheduler's free, not by the release. The
        input rule is 16 cycles after the free. A record before the free is an
        over-count, dropped and flagged.
-     - ``test=input_rule`` (record exactly 16 cycles after the free);
-       ``test=errors`` (record before the free leaves every slot unchanged and
-       sets ``over_count``).
+     - ``test=collisions`` (step k+1 record swept across the free, and a next
+       step exactly 16 cycles after the free); ``test=errors`` (record before
+       the free leaves the released slots unchanged and sets ``over_count``).
    * - 3
      - Coordinate shift sign. Source 22 is (+1, 0, 0), so x = 0.1 Lx in the
        sender's frame is 1.1 Lx here, but subtracting gives -0.9 Lx.
@@ -57,8 +57,8 @@ First review
      - One seen-low bit per bank and region since the free. The free reaches
        every bank within 6 cycles against the 16-cycle rule.
      - Murphi cycle model with the plan's stages (``model/murphi``);
-       ``test=input_rule`` with a next-step count of share 0 in some banks at
-       exactly 16 cycles.
+       ``test=collisions`` with next-step counts of 3 and 0 (shares of 0 in
+       some banks) exactly 16 cycles after the free.
    * - 5
      - The release carried no count. With N = 20 and then N = 17, bank 1 keeps
        a step-k atom in base+2 and the scheduler cannot tell which slots are
@@ -66,8 +66,8 @@ First review
      - serious
      - ``rel_count`` gives N. The count unit keeps its own key table and N per
        region.
-     - ``test=workload`` and ``test=input_rule`` check ``rel_count`` against the
-       model, with N not a multiple of 8 and N shrinking between steps.
+     - ``test=workload`` and ``test=collisions`` check ``rel_count`` against the
+       model, with N = 20 then 17 and N shrinking on six ports.
    * - 6
      - A ring reset cleared the map while the core still used it for two or
        three core cycles, so a record missed or took a mixed slot base and its
@@ -83,8 +83,8 @@ First review
      - serious
      - The top maps the key to the region, and a bank writes a count in the
        cycle it arrives and never refuses one.
-     - ``test=ring_reset`` with counts in flight; ``test=collisions`` with a
-       burst of one count per cycle to one bank.
+     - ``test=ring_reset``: twelve regions with all six ports reaching their
+       counts together, and ring messages in flight.
    * - 8
      - The read port could not refuse a request during the reset
        synchronizer's delay, so a request in the first cycle after reset was
@@ -92,8 +92,9 @@ First review
      - serious
      - ``rd{b}_req_ready`` and ready at every ring hop, each low from the edge
        at which its reset is asserted.
-     - ``test=first_cycle``: requests in the last cycle of reset and the first
-       cycle after each reset.
+     - ``test=core_reset`` and ``test=ring_reset``: a read, a free and ring
+       messages held through the last cycles of each reset and taken in the
+       first cycle after it.
    * - 9
      - An over-count before its count record arrived wrote into the next
        region's first slot (base 0, share 10, the extra record goes to slot 10,
@@ -131,7 +132,8 @@ First review
      - minor
      - One synchronizer per domain at the top, distributed through equal
        register stages.
-     - ``test=core_reset``: full-rate burst to one bank right after each reset.
+     - ``test=core_reset`` and ``test=ring_reset``: a full-rate burst to one
+       bank right after each reset.
    * - 14
      - ``link*_ready`` was still high at the edge where a core reset took
        effect, so one record was accepted and lost.
@@ -167,8 +169,9 @@ Second review
      - serious
      - The specification requires every entry of all nine tables to be
        written, unused ones with valid 0, before ``map_valid`` is first set.
-     - ``test=review``: all entries filled with random values first, then a
-       partly used map written as specified.
+     - ``test=sources``: every entry of all nine tables filled with random
+       values first, then 26 of 76 regions written as specified; records and
+       counts with the keys left in now unused entries must miss.
    * - 17
      - After a core reset alone in mid-step, records of the interrupted step
        that the router still holds are counted in the restarted step, so a
@@ -186,5 +189,7 @@ Second review
      - serious
      - When a count is written, the arrivals taken so far are compared with
        it. If they exceed it, ``over_count`` is set and ``done`` stays low.
-     - ``test=errors`` and ``test=collisions``: 13 records then a count of 12,
-       and a count meeting an arrival in one cycle.
+     - ``test=errors``: 13 records for one bank, then a count with a share of
+       12; ``test=collisions``: the count swept across the 13th record. When
+       the count comes first the 13th record is the over-count and the region
+       is released with 12.

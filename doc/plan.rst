@@ -210,9 +210,9 @@ edge  position, columns 0 and 1    position, columns 2 and 3    count record
 ===== ============================ ============================ =========================
 
 The requirement is at most 12 cycles from a region's last record at a link
-port to its release. The top's RTL was measured at 9 edges for a last position
-record and 8 for a count that comes last, in a simulation of the sizing
-workload. Read latency is 3 cycles, or 4 when a waiting write displaces the
+port to its release. ``rel_valid`` rises at edge 9 of the table, 8 cycles after
+the edge that accepted the last record, and the testbench's latency run
+measures 8 (``release_latency_cycles``). Read latency is 3 cycles, or 4 when a waiting write displaces the
 read, against a limit of 4. A free clears every bank's counters within 4 edges
 and returns its region to idle at the top within 7, well inside the 16-cycle
 input rule.
