@@ -2,6 +2,7 @@
 
 SHELL := /bin/bash
 BUILD ?= build
+export FLOW_HOME ?= /opt/orfs/flow
 
 include tools/tools.mk
 -include flow/flow.mk

@@ -286,6 +286,12 @@ records have all been written.
 ``rd_req_ready`` can fall for one cycle when a displaced read holds the read
 pipeline.
 
+Under a continuous read stream to one SRAM, a write loaded into its buffer at
+cycle t is written at cycle t+3, and the buffer takes the next record in that
+cycle. Two records for that SRAM that reach the counter stage one or two
+records apart therefore stall the pipeline for two or one cycles. Records that
+cycle through the four SRAMs never stall.
+
 Release and free
 ----------------
 
