@@ -12,11 +12,13 @@ include tools/tools.mk
 .PHONY: all
 all:
 
-# Continuous integration: each step is a target ci-NAME, run by scripts/ci_steps.sh
-CI_STEPS := lock bank-function top-function synth bank-layout bank-check bank-equiv bank-early top-early
+# Continuous integration: each step is a target ci-NAME, run by scripts/ci_steps.sh.
+# Steps joined by commas run side by side.
+CI_STEPS := lock,synth bank-function,top-function,bank-layout bank-check bank-equiv bank-early,top-early
 SIGNOFF_OUT := $(BUILD)/signoff
+comma := ,
 
-.PHONY: ci $(addprefix ci-,$(CI_STEPS))
+.PHONY: ci $(addprefix ci-,$(subst $(comma), ,$(CI_STEPS)))
 ci:
 	@BUILD=$(BUILD) scripts/ci_steps.sh $(CI_STEPS)
 
@@ -24,10 +26,10 @@ ci-lock:
 	signoff lock
 
 ci-bank-function:
-	signoff run signoff/hiu_bank.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_bank_function
+	signoff run signoff/hiu_bank.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci_bank_function
 
 ci-top-function:
-	signoff run signoff/hiu_top.toml --only lock,design,bench --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/hiu_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-synth: synth
 
@@ -38,7 +40,7 @@ ci-bank-check: bank-check
 ci-bank-equiv: $(BUILD)/hiu_bank/3_3_detail_place.equiv
 
 ci-bank-early: $(BUILD)/hiu_bank/3_3_detail_place.def
-	signoff run signoff/hiu_bank.toml --early $< --out $(SIGNOFF_OUT)/ci_bank_early
+	signoff run signoff/hiu_bank.toml --early $< -j 4 --out $(SIGNOFF_OUT)/ci_bank_early
 
 ci-top-early: $(BUILD)/hiu_top/1_synth.v
-	signoff run signoff/hiu_top.toml --early $< --out $(SIGNOFF_OUT)/ci_top_early
+	signoff run signoff/hiu_top.toml --early $< -j 4 --out $(SIGNOFF_OUT)/ci_top_early

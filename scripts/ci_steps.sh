@@ -1,5 +1,6 @@
 #!/usr/bin/env bash
-# Runs each named make target as one CI step, logs it, and ends with a count.
+# Runs CI steps, each a make target ci-NAME with its own log. Steps joined by
+# commas run side by side; the groups run one after another.
 set -u
 build=${BUILD:-build}
 mkdir -p "$build/ci"
@@ -7,21 +8,30 @@ passed=0
 failed=0
 failed_steps=()
 
-for step in "$@"; do
-    log="$build/ci/$step.log"
-    start=$(date +%s)
-    if make --no-print-directory "ci-$step" > "$log" 2>&1; then
-        result=PASS
-        passed=$((passed + 1))
-    else
-        result=FAIL
-        failed=$((failed + 1))
-        failed_steps+=("$step")
-    fi
-    printf '%-5s %-20s %5d s\n' "$result" "$step" $(( $(date +%s) - start ))
-    if [ "$result" = FAIL ]; then
-        tail -n 25 "$log" | sed 's/^/      /'
-    fi
+for group in "$@"; do
+    IFS=, read -r -a steps <<< "$group"
+    declare -A pids=()
+    declare -A starts=()
+    for step in "${steps[@]}"; do
+        starts[$step]=$(date +%s)
+        make --no-print-directory "ci-$step" > "$build/ci/$step.log" 2>&1 &
+        pids[$step]=$!
+    done
+    for step in "${steps[@]}"; do
+        if wait "${pids[$step]}"; then
+            result=PASS
+            passed=$((passed + 1))
+        else
+            result=FAIL
+            failed=$((failed + 1))
+            failed_steps+=("$step")
+        fi
+        printf '%-5s %-20s %5d s\n' "$result" "$step" $(( $(date +%s) - ${starts[$step]} ))
+        if [ "$result" = FAIL ]; then
+            tail -n 25 "$build/ci/$step.log" | sed 's/^/      /'
+        fi
+    done
+    unset pids starts
 done
 
 if [ "$failed" -gt 0 ]; then
