@@ -8,6 +8,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
 -include model/murphi/model.mk
+-include scripts/checks.mk
 
 .PHONY: all
 all:
