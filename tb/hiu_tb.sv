@@ -1094,11 +1094,93 @@ module hiu_tb;
       check_errors("workload");
     endtask
 
+    // Bank 2's records of these regions go out on port 0 alone, and bank 2 takes them in this order.
+    // Every other bank and the count are already in, so a region is released as soon as bank 2 has
+    // taken its last record. Both ends of an interval between two marker regions' releases then
+    // pass the same release path with the release unit idle, and we allow no difference from the
+    // cycles that the write-buffer rule gives for the records between them.
+    task stride_burst(string name, int order[$], int markers[$]);
+      int taken[int];
+      int last_record[int];
+      int released_before[int];
+      int takes[$];
+      int sram_free;
+      int first;
+      int last;
+      int measured;
+      int predicted;
+      int records;
+      int rate;
+      bit seen;
+
+      // Take cycles by the write-buffer rule
+      sram_free = 0;
+      foreach (order[i]) begin
+        int region;
+        int slot;
+        int take;
+        region = order[i];
+        if (!taken.exists(region)) begin
+          taken[region] = 0;
+          released_before[region] = release_total[region];
+        end
+        slot = model.region_base(2, region) + taken[region];
+        void'(send(0, region_record(region, 8 * taken[region] + 2)));
+        taken[region]++;
+        last_record[region] = i;
+
+        // An SRAM 0 record loaded at cycle t is written at t+3 under the read stream, and its buffer
+        // takes the next one in that cycle. The other SRAMs are not read and never hold one back.
+        take = (i == 0) ? 0 : takes[i - 1] + 1;
+        if (slot % 4 == 0) begin
+          if (take < sram_free)
+            take = sram_free;
+          sram_free = take + 3;
+        end
+        takes.push_back(take);
+      end
+
+      // Every region released, with the read stream still running
+      foreach (taken[region]) begin
+        wait_release(region, released_before[region], 1000, seen);
+        if (!seen) begin
+          fail($sformatf("%s: region %0d not released after bank 2 took its records", name, region));
+          return;
+        end
+      end
+      if (read_q[2].size() == 0 || read_q[2].front().region >= 0)
+        fail($sformatf("%s: stride-4 reads ended before bank 2 took the burst", name));
+
+      // Marker intervals against the rule
+      for (int m = 1; m < markers.size(); m++) begin
+        int interval;
+        int expected;
+        interval = release_set_edge[markers[m]] - release_set_edge[markers[m - 1]];
+        expected = takes[last_record[markers[m]]] - takes[last_record[markers[m - 1]]];
+        if (interval != expected)
+          fail($sformatf("%s: bank 2 took %0d cycles from region %0d to region %0d, the write-buffer rule gives %0d",
+                         name, interval, markers[m - 1], markers[m], expected));
+      end
+
+      first = markers[0];
+      last = markers[markers.size() - 1];
+      records = last_record[last] - last_record[first];
+      measured = release_set_edge[last] - release_set_edge[first];
+      predicted = takes[last_record[last]] - takes[last_record[first]];
+      rate = (100 * records) / measured;
+      $display("burst of %0d records to bank 2 during stride-4 reads, %s: bank takes %0d.%02d records per cycle",
+               order.size(), name, rate / 100, rate % 100);
+      $display("  %0d stall cycles in %0d records, %0d by the write-buffer rule", measured - records, records,
+               predicted - records);
+    endtask
+
     task test_latency();
       int worst_release;
       int rate;
       int quiet_tags[$];
-      int stride_tags[$];
+      int order[$];
+      int markers[$];
+      int groups[4][3];
       int regions[$];
       int counts[$];
       bit seen;
@@ -1167,13 +1249,13 @@ module hiu_tb;
       drain();
       $display("read latency, uncontended: %0d cycles at most", read_latency_max);
 
-      // Region 20 filled in every bank, then stride-4 reads of its SRAM 0 slots in bank 2 while a
-      // burst writes bank 2, a quarter of it to SRAM 0
+      // Region 20 filled in every bank, then stride-4 reads of its SRAM 0 slots in bank 2 while
+      // bursts write bank 2
       send_step(20, FULL_N, 0, 64);
       drain();
       base = model.region_base(2, 20);
 
-      // The same burst with no reads first, from regions left incomplete
+      // A burst with no reads first, from regions left incomplete
       for (int k = 0; k < 12; k++)
         for (int seq = 2; seq < FULL_N; seq += 8)
           quiet_tags.push_back(send(k % PORTS, region_record(40 + k, seq)));
@@ -1183,27 +1265,45 @@ module hiu_tb;
                quiet_tags.size(), rate / 100, rate % 100);
       wait_cycles(30);
 
-      for (int i = 0; i < 400; i++)
-        read_q[2].push('{slot: base + 4 * (i % 4), region: -1, accepted: 0});
-      wait_cycles(12);
-      for (int k = 0; k < 12; k++)
-        for (int seq = 2; seq < FULL_N; seq += 8)
-          stride_tags.push_back(send(k % PORTS, region_record(21 + k, seq)));
-      wait_links_empty();
-      rate = burst_rate_percent(stride_tags);
-      $display("burst of %0d records to bank 2 during stride-4 reads: bank takes %0d.%02d records per cycle",
-               stride_tags.size(), rate / 100, rate % 100);
-
-      // A write waits at most two cycles for its SRAM and the next write to that SRAM comes four
-      // records later, so its buffer is free again in time and the bank should not stall
-      if (rate < 95)
-        fail("writes to bank 2 stalled behind the stride-4 reads");
-      for (int k = 0; k < 12; k++) begin
+      // Regions of both bursts complete but for bank 2
+      regions = '{21, 22, 23, 24, 25, 26, 27, 28, 29, 30, 31, 32, 52, 53, 54, 56, 57, 60, 61, 62, 64, 65};
+      foreach (regions[k]) begin
         for (int seq = 0; seq < FULL_N; seq++)
           if (seq % 8 != 2)
-            void'(send(seq % PORTS, region_record(21 + k, seq)));
-        void'(send(k % PORTS, region_count(21 + k, FULL_N)));
+            void'(send(seq % PORTS, region_record(regions[k], seq)));
+        void'(send(k % PORTS, region_count(regions[k], FULL_N)));
       end
+      wait_links_empty();
+      wait_cycles(30);
+
+      for (int i = 0; i < 700; i++)
+        read_q[2].push('{slot: base + 4 * (i % 4), region: -1, accepted: 0});
+      wait_cycles(12);
+
+      // Regions 21 to 32 one after another take consecutive slots, so SRAM 0 records come four
+      // apart and the rule gives no stall
+      for (int region = 21; region <= 32; region++) begin
+        markers.push_back(region);
+        for (int j = 0; j < share_of(FULL_N, 2); j++)
+          order.push_back(region);
+      end
+      stride_burst("one region after another", order, markers);
+      wait_cycles(20);
+
+      // Regions interleaved record by record in groups of two and three, which brings SRAM 0
+      // records one or two records apart
+      order.delete();
+      markers.delete();
+      groups = '{'{52, 56, -1}, '{53, 54, 57}, '{60, 64, -1}, '{61, 62, 65}};
+      foreach (groups[g]) begin
+        markers.push_back(groups[g][0]);
+        for (int j = 0; j < share_of(FULL_N, 2); j++)
+          foreach (groups[g][k])
+            if (groups[g][k] >= 0)
+              order.push_back(groups[g][k]);
+      end
+      stride_burst("interleaved regions", order, markers);
+
       drain(6000);
       if (read_latency_max > 4)
         fail($sformatf("read latency %0d cycles, above 4", read_latency_max));
