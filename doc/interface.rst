@@ -275,8 +275,10 @@ stalls only while the write buffer of the next record's SRAM is full.
 
 The slot that a record takes inside its region is free. The records of one
 region in one bank fill slots ``base`` to ``base + share - 1`` in the order in
-which they reach the counter stage, and the crossbar does not fix that order,
-so a checker compares a region's slots as a set.
+which they reach the counter stage, and the crossbar does not fix that order
+across ports, so a checker compares a region's slots as a set. Records that
+one link port takes for one bank reach that bank's counter stage in the order
+in which the port took them.
 
 A read whose slot equals the slot in a write buffer returns the buffer's data.
 A read of a slot whose record is still ahead of the write buffer returns the
