@@ -2,3 +2,4 @@
 # step that the name gives. Another router leaves them out or names its own.
 
 export PNR_REPAIR_HOOK := $(abspath tools/pnr_repair.tcl)
+export PNR_TREE_HOOK := $(abspath tools/pnr_tree.tcl)
