@@ -27,10 +27,10 @@ ci-lock:
 	signoff lock
 
 ci-bank-function:
-	signoff run signoff/hiu_bank.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci_bank_function
+	signoff run signoff/hiu_bank.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_bank_function
 
 ci-top-function:
-	signoff run signoff/hiu_top.toml --only lock,design,bench -j 4 --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/hiu_top.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-synth: synth
 

@@ -65,8 +65,8 @@ The test command, which CI runs through `.ci/run`, is
 
     make ci
 
-It checks the locked limits, runs the testbench through the sign-off
-command's `design` and `bench` checks at both levels, synthesizes both levels,
+It checks the locked limits, runs the testbench and its mutants through the
+sign-off command's `design`, `bench` and `mutants` checks at both levels, synthesizes both levels,
 takes the bank through floorplan, power grid, scan and placement, checks the
 placed bank against the floorplan and scan targets (and shows that check
 failing on three broken cases), proves the placed bank netlist equal to its
