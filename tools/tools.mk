@@ -19,3 +19,4 @@ EQUIV ?= eqcheck
 -include tools/synth.mk
 -include tools/equiv.mk
 -include tools/pnr.mk
+-include tools/sim.mk
