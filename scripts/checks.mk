@@ -1,0 +1,175 @@
+# The project's own checks, each run on the design and then on a bad input that it must fail
+
+CHECK_DIR := $(BUILD)/checks
+
+.PHONY: own-checks
+own-checks: scan-shift reset-sim slvt-share channel-width
+
+# Bad inputs
+# Each case in tests/cases names on its first line ("# expect: TEXT") the text
+# that the check's output must hold when it fails on that case. The command
+# is the name of a variable that reads the case from $$case.
+define fail_on_cases
+	@mkdir -p $(CHECK_DIR)/cases
+	@cases="$(wildcard $(1))"; test -n "$$cases" || { echo "no bad input matches $(1)"; exit 1; }; \
+	for case in $$cases; do \
+	    expect=$$(sed -n '1s/^# expect: //p' $$case); \
+	    log=$(CHECK_DIR)/cases/$$(basename $$case).log; \
+	    test -n "$$expect" || { echo "$$case names no expected failure"; exit 1; }; \
+	    if ( $($(2)) ) > $$log 2>&1; then \
+	        echo "the check passed the bad input $$case"; exit 1; \
+	    elif ! grep -qF "$$expect" $$log; then \
+	        echo "the check failed on $$case, but without '$$expect'"; tail -n 5 $$log; exit 1; \
+	    else \
+	        echo "fails on $$case, as it must: $$(grep -m 1 -F "$$expect" $$log | sed 's/^ERROR: [^ ]* //')"; \
+	    fi; \
+	done
+endef
+
+# Cell models
+# The kit has models of the RVT cells alone. LVT and SLVT cells have the
+# function of their RVT twins, so a netlist's simulation copy names those.
+# dff.v is left out, since it defines the same flip-flops a second time.
+CELL_MODEL_DIR := $(PLATFORM_DIR)/verilog/stdcell
+CELL_MODELS := $(sort $(wildcard $(CELL_MODEL_DIR)/asap7sc7p5t_*.v)) $(wildcard $(CELL_MODEL_DIR)/empty.v)
+SRAM_MODEL := model/fakeram_256x128.sv
+
+define check_cell_models
+	@test $(words $(CELL_MODELS)) -ge 6 || { echo "cell models missing in $(CELL_MODEL_DIR)"; exit 1; }
+endef
+
+define rvt_copy
+	@mkdir -p $(@D)
+	@test -s $< || { echo "$< is empty"; exit 1; }
+	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
+endef
+
+# Scan shift
+# The netlists are variables, so that the final ones can be given, such as
+#   make scan-shift SCAN_BANK_NETLIST=build/hiu_bank/6_final.v SCAN_TOP_NETLIST=build/hiu_top/6_final.v
+# Bank b drives top scan ports 6b to 6b+5 and the top's own chains follow from 48.
+SCAN_DIR := $(CHECK_DIR)/scan
+SCAN_BANK_NETLIST ?= $(BANK_DIR)/3_3_detail_place.v
+SCAN_TOP_NETLIST ?= $(CHECK_DIR)/hiu_top_placed.v
+SCAN_BANK_CHAINS ?= $(BANK_DIR)/scan_chains.tsv
+SCAN_TOP_CHAINS ?= $(TOP_DIR)/scan_chains.tsv
+BANK_FIRST_PORTS := 0 6 12 18 24 30 36 42
+TOP_FIRST_PORT := 48
+
+# The top's placement writes no netlist, so one is written from its database.
+$(CHECK_DIR)/hiu_top_placed.v: $(TOP_DIR)/3_3_detail_place.odb scripts/write_netlist.tcl
+	@mkdir -p $(@D)
+	@INPUT_DB=$< OUTPUT_NETLIST=$@ LIB_FILES="$(TOP_LIB_FILES)" $(PNR_RUN) scripts/write_netlist.tcl \
+	    > $(CHECK_DIR)/hiu_top_placed.log 2>&1 || { tail -n 20 $(CHECK_DIR)/hiu_top_placed.log; rm -f $@; exit 1; }
+
+$(SCAN_DIR)/hiu_bank.v: $(SCAN_BANK_NETLIST)
+	$(rvt_copy)
+
+$(SCAN_DIR)/hiu_top.v: $(SCAN_TOP_NETLIST)
+	$(rvt_copy)
+
+$(SCAN_DIR)/hiu_bank.expect: $(SCAN_BANK_CHAINS) scripts/scan_expect.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/scan_expect.tcl $@ $(SCAN_BANK_CHAINS) 0
+
+$(SCAN_DIR)/hiu_top.expect: $(SCAN_TOP_CHAINS) $(SCAN_BANK_CHAINS) scripts/scan_expect.tcl
+	@mkdir -p $(@D)
+	tclsh scripts/scan_expect.tcl $@ $(SCAN_TOP_CHAINS) $(TOP_FIRST_PORT) \
+	    $(foreach port,$(BANK_FIRST_PORTS),$(SCAN_BANK_CHAINS) $(port))
+
+# $(call scan_files,TESTBENCH,NETLISTS): the file list of one run
+scan_files = printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(2) tests/scan/scan_shift_check.sv tests/scan/$(1).sv
+
+# $(call scan_run,LEVEL,NETLISTS): a run passes on exit 0 with its SCAN PASS line
+define scan_run
+	$(check_cell_models)
+	@$(call scan_files,$(1)_scan_tb,$(2)) > $(SCAN_DIR)/$(1).f
+	@echo "$(1): scan shift through $(words $(2)) netlists"
+	@$(call sim_run,$(SCAN_DIR)/$(1).f,$(1)_scan_tb,1,+expect=$(SCAN_DIR)/$(1).expect) > $(SCAN_DIR)/$(1).log 2>&1; \
+	    status=$$?; grep -h "^SCAN" $(SCAN_DIR)/$(1).log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^SCAN PASS" $(SCAN_DIR)/$(1).log; then \
+	        grep -v " 0 mismatches" $(SCAN_DIR)/$(1).log | tail -n 20; exit 1; fi
+endef
+
+.PHONY: scan-shift scan-shift-bank scan-shift-top scan-shift-broken
+scan-shift: scan-shift-bank scan-shift-top scan-shift-broken
+
+scan-shift-bank: $(SCAN_DIR)/hiu_bank.v $(SCAN_DIR)/hiu_bank.expect
+	$(call scan_run,hiu_bank,$(SCAN_DIR)/hiu_bank.v)
+
+scan-shift-top: $(SCAN_DIR)/hiu_bank.v $(SCAN_DIR)/hiu_top.v $(SCAN_DIR)/hiu_top.expect
+	$(call scan_run,hiu_top,$(SCAN_DIR)/hiu_bank.v $(SCAN_DIR)/hiu_top.v)
+
+# Each case edits a copy of the bank's netlist.
+scan_broken_command = sed -f $$case $(SCAN_DIR)/hiu_bank.v > $(SCAN_DIR)/broken.v \
+    && ! cmp -s $(SCAN_DIR)/hiu_bank.v $(SCAN_DIR)/broken.v \
+    && $(call scan_files,hiu_bank_scan_tb,$(SCAN_DIR)/broken.v) > $(SCAN_DIR)/broken.f \
+    && $(call sim_run,$(SCAN_DIR)/broken.f,hiu_bank_scan_tb,1,+expect=$(SCAN_DIR)/hiu_bank.expect)
+
+scan-shift-broken: $(SCAN_DIR)/hiu_bank.v $(SCAN_DIR)/hiu_bank.expect
+	$(check_cell_models)
+	$(call fail_on_cases,tests/cases/scan_shift_*.sed,scan_broken_command)
+
+# Reset in four states
+# The RTL of the top with its banks, from an unknown start. Runs: both resets
+# from time 0, then each reset alone after that.
+RESET_DIR := $(CHECK_DIR)/reset
+RESET_RTL := $(sort $(wildcard rtl/*.sv))
+RESET_RUNS := both core ring
+
+# $(call reset_files,RTL): the file list of one run
+reset_files = printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(1) tests/reset/hiu_reset_tb.sv
+
+.PHONY: reset-sim reset-sim-runs reset-sim-broken
+reset-sim: reset-sim-runs reset-sim-broken
+
+reset-sim-runs:
+	$(check_cell_models)
+	@mkdir -p $(RESET_DIR)
+	@$(call reset_files,$(RESET_RTL)) > $(RESET_DIR)/rtl.f
+	@for run in $(RESET_RUNS); do \
+	    log=$(RESET_DIR)/$$run.log; \
+	    $(call sim_run,$(RESET_DIR)/rtl.f,hiu_reset_tb,1,+test=$$run) > $$log 2>&1; status=$$?; \
+	    grep -h "RESET" $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^RESET PASS" $$log; then tail -n 20 $$log; exit 1; fi; \
+	done
+
+# Each case edits a copy of the RTL in a scratch folder.
+reset_broken_command = rm -rf $(RESET_DIR)/broken && mkdir -p $(RESET_DIR)/broken \
+    && cp $(RESET_RTL) $(RESET_DIR)/broken/ \
+    && sed -i -f $$case $(addprefix $(RESET_DIR)/broken/,$(notdir $(RESET_RTL))) \
+    && ! diff -q rtl $(RESET_DIR)/broken > /dev/null \
+    && $(call reset_files,$(addprefix $(RESET_DIR)/broken/,$(notdir $(RESET_RTL)))) > $(RESET_DIR)/broken.f \
+    && $(call sim_run,$(RESET_DIR)/broken.f,hiu_reset_tb,1,+test=both)
+
+reset-sim-broken:
+	$(check_cell_models)
+	$(call fail_on_cases,tests/cases/reset_*.sed,reset_broken_command)
+
+# SLVT share
+# The specification's limit, per level and over the whole block. A case
+# stands in for the bank's DEF.
+SLVT_LIMIT_PCT := 32
+SLVT_TOP_DEF ?= $(TOP_DIR)/3_3_detail_place.def
+SLVT_BANK_DEF ?= $(BANK_DIR)/3_3_detail_place.def
+
+slvt_case_command = tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) $(SLVT_TOP_DEF) $$case
+
+.PHONY: slvt-share
+slvt-share: $(SLVT_TOP_DEF) $(SLVT_BANK_DEF)
+	tclsh scripts/slvt_share.tcl $(SLVT_LIMIT_PCT) $(SLVT_TOP_DEF) $(SLVT_BANK_DEF)
+	$(call fail_on_cases,tests/cases/slvt_share_*.def,slvt_case_command)
+
+# Channel widths
+# The specification's limit on the channels between partitions. A case stands
+# in for the top's DEF.
+CHANNEL_LIMIT_UM := 8
+CHANNEL_TOP_DEF ?= $(TOP_DIR)/3_3_detail_place.def
+CHANNEL_BANK_LEF ?= $(BANK_DIR)/hiu_bank.lef
+
+channel_case_command = tclsh scripts/channel_width.tcl $(CHANNEL_LIMIT_UM) $$case $(CHANNEL_BANK_LEF)
+
+.PHONY: channel-width
+channel-width: $(CHANNEL_TOP_DEF) $(CHANNEL_BANK_LEF)
+	tclsh scripts/channel_width.tcl $(CHANNEL_LIMIT_UM) $(CHANNEL_TOP_DEF) $(CHANNEL_BANK_LEF)
+	$(call fail_on_cases,tests/cases/channel_width_*.def,channel_case_command)
