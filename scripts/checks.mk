@@ -3,12 +3,16 @@
 CHECK_DIR := $(BUILD)/checks
 
 .PHONY: own-checks
-own-checks: scan-shift reset-sim slvt-share channel-width
+own-checks: placed-checks flat-timing
+
+# The checks that a placed design already answers
+.PHONY: placed-checks
+placed-checks: scan-shift reset-sim slvt-share channel-width
 
 # Bad inputs
 # Each case in tests/cases names on its first line ("# expect: TEXT") the text
 # that the check's output must hold when it fails on that case. The command
-# is the name of a variable that reads the case from $$case.
+# is the name of a variable that reads the case from $case.
 define fail_on_cases
 	@mkdir -p $(CHECK_DIR)/cases
 	@cases="$(wildcard $(1))"; test -n "$$cases" || { echo "no bad input matches $(1)"; exit 1; }; \
@@ -173,3 +177,59 @@ channel_case_command = tclsh scripts/channel_width.tcl $(CHANNEL_LIMIT_UM) $$cas
 channel-width: $(CHANNEL_TOP_DEF) $(CHANNEL_BANK_LEF)
 	tclsh scripts/channel_width.tcl $(CHANNEL_LIMIT_UM) $(CHANNEL_TOP_DEF) $(CHANNEL_BANK_LEF)
 	$(call fail_on_cases,tests/cases/channel_width_*.def,channel_case_command)
+
+# Flat timing
+# The top and every bank from their final netlists and parasitics, at the slow
+# and fast corners, in both modes. The files are not made here, so that the
+# check never starts a layout run, and a missing one fails the check. B0 is
+# timed with FLAT_CORE_PERIOD=1000.
+FLAT_DIR := $(CHECK_DIR)/flat_timing
+FLAT_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
+FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
+FLAT_BANK_NETLIST ?= $(BANK_DIR)/6_final.v
+FLAT_BANK_SPEF ?= $(BANK_DIR)/6_final.spef
+FLAT_CORE_PERIOD ?=
+FLAT_MODES := func shift
+
+# Every threshold voltage, since a timing ECO may place SLVT cells
+FLAT_VTS := R L SL
+flat_lib_files = $(foreach vt,$(FLAT_VTS), \
+    $(LIB_DIR)/asap7sc7p5t_AO_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)VT_$(1)_nldm_220122.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_OA_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_$(1)_nldm_211120.lib.gz \
+    $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_$(1)_nldm_220123.lib) \
+    $(LIB_DIR)/fakeram_256x128.lib
+FLAT_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+    $(foreach vt,$(FLAT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+    $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+
+# $(call flat_run,MODE,SDC): one mode at both corners
+flat_run = LEF_FILES="$(FLAT_LEF_FILES)" SLOW_LIB_FILES="$(strip $(call flat_lib_files,SS))" \
+    FAST_LIB_FILES="$(strip $(call flat_lib_files,FF))" \
+    TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
+    BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(FLAT_BANK_SPEF) \
+    SDC=$(2) MODE=$(1) CORE_PERIOD=$(FLAT_CORE_PERIOD) $(PNR_RUN) scripts/flat_timing.tcl
+
+flat_case_command = $(call flat_run,func,$$case)
+
+.PHONY: flat-timing flat-timing-runs flat-timing-broken
+flat-timing: flat-timing-runs flat-timing-broken
+
+flat-timing-runs:
+	@mkdir -p $(FLAT_DIR)
+	@missing=0; \
+	for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF); do \
+	    if [ ! -s $$file ]; then echo "FAIL flat timing: $$file is missing"; missing=1; fi; \
+	done; \
+	if [ $$missing -ne 0 ]; then echo "flat timing cannot run before both levels are routed"; exit 1; fi
+	@for mode in $(FLAT_MODES); do \
+	    log=$(FLAT_DIR)/$$mode.log; \
+	    $(call flat_run,$$mode,constraints/hiu_top_$$mode.sdc) > $$log 2>&1; status=$$?; \
+	    grep -h -E "^(pass|FAIL|annotation|flat_timing)" $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^flat_timing: $$mode meets" $$log; then \
+	        grep -q "^flat_timing:" $$log || tail -n 20 $$log; exit 1; fi; \
+	done
+
+flat-timing-broken: flat-timing-runs
+	$(call fail_on_cases,tests/cases/flat_timing_*.sdc,flat_case_command)
