@@ -84,15 +84,26 @@ $(SCAN_DIR)/hiu_top.expect: $(SCAN_TOP_CHAINS) $(SCAN_BANK_CHAINS) scripts/scan_
 # $(call scan_files,TESTBENCH,NETLISTS): the file list of one run
 scan_files = printf '%s\n' $(CELL_MODELS) $(SRAM_MODEL) $(2) tests/scan/scan_shift_check.sv tests/scan/$(1).sv
 
+# Each level shifts twice, with the ring clock a quarter and three quarters
+# of a period behind the core clock, so that a chain that mixes the clocks
+# gains or loses a stage in one of the runs.
+SCAN_RING_DELAYS := 2.5 7.5
+
+# $(call scan_sim,FILE_LIST,LEVEL,DELAY)
+scan_sim = $(call sim_run,$(1),$(2)_scan_tb,1,+expect=$(SCAN_DIR)/$(2).expect +ring_delay=$(3))
+
 # $(call scan_run,LEVEL,NETLISTS): a run passes on exit 0 with its SCAN PASS line
 define scan_run
 	$(check_cell_models)
 	@$(call scan_files,$(1)_scan_tb,$(2)) > $(SCAN_DIR)/$(1).f
-	@echo "$(1): scan shift through $(words $(2)) netlists"
-	@$(call sim_run,$(SCAN_DIR)/$(1).f,$(1)_scan_tb,1,+expect=$(SCAN_DIR)/$(1).expect) > $(SCAN_DIR)/$(1).log 2>&1; \
-	    status=$$?; grep -h "^SCAN" $(SCAN_DIR)/$(1).log; \
-	    if [ $$status -ne 0 ] || ! grep -q "^SCAN PASS" $(SCAN_DIR)/$(1).log; then \
-	        grep -v " 0 mismatches" $(SCAN_DIR)/$(1).log | tail -n 20; exit 1; fi
+	@for delay in $(SCAN_RING_DELAYS); do \
+	    log=$(SCAN_DIR)/$(1)_$$delay.log; \
+	    echo "$(1): scan shift, ring clock $$delay ns behind"; \
+	    $(call scan_sim,$(SCAN_DIR)/$(1).f,$(1),$$delay) > $$log 2>&1; status=$$?; \
+	    grep -h "^SCAN" $$log; \
+	    if [ $$status -ne 0 ] || ! grep -q "^SCAN PASS" $$log; then \
+	        grep -v " 0 mismatches" $$log | tail -n 20; exit 1; fi; \
+	done
 endef
 
 .PHONY: scan-shift scan-shift-bank scan-shift-top scan-shift-broken
@@ -108,7 +119,7 @@ scan-shift-top: $(SCAN_DIR)/hiu_bank.v $(SCAN_DIR)/hiu_top.v $(SCAN_DIR)/hiu_top
 scan_broken_command = sed -f $$case $(SCAN_DIR)/hiu_bank.v > $(SCAN_DIR)/broken.v \
     && ! cmp -s $(SCAN_DIR)/hiu_bank.v $(SCAN_DIR)/broken.v \
     && $(call scan_files,hiu_bank_scan_tb,$(SCAN_DIR)/broken.v) > $(SCAN_DIR)/broken.f \
-    && $(call sim_run,$(SCAN_DIR)/broken.f,hiu_bank_scan_tb,1,+expect=$(SCAN_DIR)/hiu_bank.expect)
+    $(foreach delay,$(SCAN_RING_DELAYS),&& $(call scan_sim,$(SCAN_DIR)/broken.f,hiu_bank,$(delay)))
 
 scan-shift-broken: $(SCAN_DIR)/hiu_bank.v $(SCAN_DIR)/hiu_bank.expect
 	$(check_cell_models)

@@ -37,7 +37,7 @@ foreach {path first_port} [lrange $argv 1 end] {
             exit 1
         }
         if {![dict exists $chains $chain]} {
-            dict set chains $chain [dict create clock $clock length 0 inverted 0]
+            dict set chains $chain [dict create clock $clock length 0 inverted 0 last ""]
         }
         set entry [dict get $chains $chain]
         if {$position != [dict get $entry length]} {
@@ -48,9 +48,22 @@ foreach {path first_port} [lrange $argv 1 end] {
         }
         dict set entry length [expr {$position + 1}]
         dict set entry inverted $inverted
+        dict set entry last $instance
         dict set chains $chain $entry
     }
     close $file
+
+    # Chain targets
+    # At most 1,400 flip-flops, and never ending on a synchronizer's first
+    # stage, which may be metastable.
+    dict for {chain entry} $chains {
+        if {[dict get $entry length] > 1400} {
+            lappend faults "$path: chain $chain holds [dict get $entry length] flip-flops, over 1,400"
+        }
+        if {[regexp {sync[^.]*\.stage1(\[[0-9]+\])?\$} [dict get $entry last]]} {
+            lappend faults "$path: chain $chain ends on [dict get $entry last], a synchronizer's first stage"
+        }
+    }
 
     # Ports
     # The last flip-flop drives scan_out from QN, which inverts once more than

@@ -2,12 +2,26 @@
 `timescale 1ns/1ps
 module hiu_bank_scan_tb;
 
-  // Both clocks run at the shift frequency of 100 MHz.
+  // Both clocks run at the shift frequency of 100 MHz. +ring_delay=NS sets
+  // the ring clock a quarter or three quarters of a period behind, so that a
+  // link from one clock's flip-flop to the other's gains or loses a stage.
   logic clock;
+  logic ring_clock;
+  real  ring_delay;
 
   initial begin
     clock = 1'b0;
     forever #5 clock = !clock;
+  end
+
+  initial begin
+    if (!$value$plusargs("ring_delay=%f", ring_delay)) begin
+      ring_delay = 0.0;
+    end
+    $display("ring clock %0.1f ns behind the core clock", ring_delay);
+    ring_clock = 1'b0;
+    #(ring_delay);
+    forever #5 ring_clock = !ring_clock;
   end
 
   logic [5:0] scan_in;
@@ -15,7 +29,7 @@ module hiu_bank_scan_tb;
 
   hiu_bank dut (
     .core_clk       (clock),
-    .ring_clk       (clock),
+    .ring_clk       (ring_clock),
     .core_reset     (1'b0),
     .ring_reset     (1'b0),
     .node_id        (3'd0),

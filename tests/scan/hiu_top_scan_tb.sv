@@ -2,12 +2,26 @@
 `timescale 1ns/1ps
 module hiu_top_scan_tb;
 
-  // Both clocks run at the shift frequency of 100 MHz.
+  // Both clocks run at the shift frequency of 100 MHz. +ring_delay=NS sets
+  // the ring clock a quarter or three quarters of a period behind, so that a
+  // link from one clock's flip-flop to the other's gains or loses a stage.
   logic clock;
+  logic ring_clock;
+  real  ring_delay;
 
   initial begin
     clock = 1'b0;
     forever #5 clock = !clock;
+  end
+
+  initial begin
+    if (!$value$plusargs("ring_delay=%f", ring_delay)) begin
+      ring_delay = 0.0;
+    end
+    $display("ring clock %0.1f ns behind the core clock", ring_delay);
+    ring_clock = 1'b0;
+    #(ring_delay);
+    forever #5 ring_clock = !ring_clock;
   end
 
   logic [59:0] scan_in;
@@ -16,7 +30,7 @@ module hiu_top_scan_tb;
   // Outputs other than scan_out are left open.
   hiu_top dut (
     .core_clk        (clock),
-    .ring_clk        (clock),
+    .ring_clk        (ring_clock),
     .core_rst_n      (1'b1),
     .ring_rst_n      (1'b1),
     .link0_valid     (1'b0),
