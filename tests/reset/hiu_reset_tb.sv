@@ -247,11 +247,53 @@ module hiu_reset_tb;
     end
   endtask
 
+  // One released region
+  // Region 5 of every table takes key 177 (source 22, sub-box 1). A count
+  // record of N = 0 gives every bank a share of 0, which sets its done flag at
+  // once, so the region is offered and rel_region and rel_count are checked.
+  localparam int REGION = 5;
+  localparam logic [4:0] SOURCE = 5'd22;
+  localparam logic [2:0] SUBBOX = 3'd1;
+
+  task automatic map_region();
+    logic [7:0] key;
+
+    key = {SOURCE, SUBBOX};
+    for (int node = 0; node < 8; node++) begin
+      ring_write(node, REGION, {1'b1, 2'b00, key, 11'd16, 10'd0});
+    end
+    ring_write(8, REGION, {1'b1, 2'b00, key, 21'd0});
+  endtask
+
+  task automatic release_region();
+    int unsigned waited;
+
+    @(negedge core_clk);
+    link_valid[0] = 1'b1;
+    link_data[0] = {1'b1, SOURCE, SUBBOX, 7'd0, 115'd0, 13'd0};
+    while (link_ready[0] !== 1'b1) begin
+      @(negedge core_clk);
+    end
+    @(negedge core_clk);
+    link_valid[0] = 1'b0;
+    link_data[0] = 'x;
+    waited = 0;
+    while (rel_valid !== 1'b1 && waited < 100) begin
+      @(negedge core_clk);
+      waited++;
+    end
+    if (rel_valid !== 1'b1) begin
+      $error("RESET FAIL (%s): region %0d was not offered after its count", test, REGION);
+    end else begin
+      $display("region %0d offered with count %0d, %0d cycles after its count record", rel_region, rel_count, waited);
+    end
+  endtask
+
   // Sequence
   // Both resets from time 0 for 16 ring cycles, with checking from the eighth,
-  // then the maps are set up and the ports idle. +test=core or +test=ring then
-  // asserts that reset alone, at a time that falls between the core's edges,
-  // and idles again.
+  // then the maps are set up, the ports idle and one region is released.
+  // +test=core or +test=ring then asserts that reset alone, at a time that
+  // falls between the core's edges, and idles again.
   task automatic idle(input int cycles);
     repeat (cycles) @(posedge core_clk);
   endtask
@@ -283,8 +325,11 @@ module hiu_reset_tb;
     ring_inputs(1'b1);
     idle(100);
     clear_maps();
+    map_region();
     open_links();
     idle(300);
+    release_region();
+    idle(100);
 
     if (test == "core") begin
       #0.2;
