@@ -1,4 +1,4 @@
-# Layout of the bank partition to detailed placement
+# Layout of the bank partition
 
 PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 BANK_DIR := $(BUILD)/hiu_bank
@@ -15,6 +15,8 @@ SLOW_LIB_FILES := $(foreach vt,$(ASAP7_VTS), \
     $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)VT_SS_nldm_211120.lib.gz \
     $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)VT_SS_nldm_220123.lib) \
     $(LIB_DIR)/fakeram_256x128.lib
+# From the clock tree on, hold is timed at the fast corner beside the slow one.
+FAST_LIB_FILES := $(subst _SS_,_FF_,$(SLOW_LIB_FILES))
 LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef
@@ -86,13 +88,60 @@ $(BANK_DIR)/3_3_detail_place.odb: $(BANK_DIR)/3_2_scan_stitch.odb $(BANK_DIR)/di
 
 $(BANK_DIR)/3_3_detail_place.def $(BANK_DIR)/3_3_detail_place.v: $(BANK_DIR)/3_3_detail_place.odb
 
+# Stages behind the clock tree open both corners
+BANK_TREE_STAGES := clock_tree tree_repair global_route detail_route fill final
+$(addprefix $(BANK_DIR)/digest/,$(BANK_TREE_STAGES)): flow/bank/open_corners.tcl
+$(BANK_DIR)/digest/tree_repair: $(PNR_REPAIR_HOOK)
+bank_corners = FAST_LIB_FILES="$(FAST_LIB_FILES)"
+
+# Clock tree, with the SRAMs hung on it
+$(BANK_DIR)/4_1_clock_tree.odb: $(BANK_DIR)/3_3_detail_place.odb $(BANK_DIR)/digest/clock_tree
+	$(call run_stage,bank,clock_tree,INPUT_DB=$< $(bank_corners))
+
+# Setup and hold repair behind the tree
+$(BANK_DIR)/4_2_tree_repair.odb: $(BANK_DIR)/4_1_clock_tree.odb $(BANK_DIR)/digest/tree_repair
+	$(call run_stage,bank,tree_repair,INPUT_DB=$< $(bank_corners))
+
+# Global route, without overflow, and hold repair on it
+$(BANK_DIR)/5_1_global_route.odb: $(BANK_DIR)/4_2_tree_repair.odb $(BANK_DIR)/digest/global_route
+	$(call run_stage,bank,global_route,INPUT_DB=$< $(bank_corners))
+
+# Detailed route and antennas
+$(BANK_DIR)/5_2_detail_route.odb: $(BANK_DIR)/5_1_global_route.odb $(BANK_DIR)/digest/detail_route
+	$(call run_stage,bank,detail_route,INPUT_DB=$< $(bank_corners))
+
+# Fillers
+$(BANK_DIR)/5_3_fill.odb: $(BANK_DIR)/5_2_detail_route.odb $(BANK_DIR)/digest/fill
+	$(call run_stage,bank,fill,INPUT_DB=$< $(bank_corners))
+
+# Final database, DEF, netlist and parasitics
+$(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_3_fill.odb $(BANK_DIR)/digest/final
+	$(call run_stage,bank,final,INPUT_DB=$< $(bank_corners) OUTPUT_DEF=$(BANK_DIR)/6_final.def \
+	    OUTPUT_NETLIST=$(BANK_DIR)/6_final.v OUTPUT_SPEF=$(BANK_DIR)/6_final.spef)
+
+$(BANK_DIR)/6_final.def $(BANK_DIR)/6_final.v $(BANK_DIR)/6_final.spef: $(BANK_DIR)/6_final.odb
+
+# GDS
+# The cells' own layouts replace their LEF views; the SRAM has no layout and
+# stays an empty cell.
+BANK_GDS_FILES := $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.def flow/common/merge_gds.py
+	@echo "hiu_bank: GDS"
+	@python3 flow/common/merge_gds.py --def $< --top hiu_bank --tech $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	    --lef $(LEF_FILES) --gds $(BANK_GDS_FILES) --empty fakeram_256x128 --out $@ \
+	    > $(BANK_LOGS)/6_final_gds.log 2>&1 || { tail -n 20 $(BANK_LOGS)/6_final_gds.log; rm -f $@; exit 1; }
+
 # Abstract for the top
-$(BANK_DIR)/hiu_bank.lef: $(BANK_DIR)/3_3_detail_place.odb flow/bank/abstract.tcl
+$(BANK_DIR)/hiu_bank.lef: $(BANK_DIR)/6_final.odb flow/bank/abstract.tcl
 	$(call run_stage,bank,abstract,INPUT_DB=$< OUTPUT_LEF=$@)
 
-.PHONY: bank-floorplan bank-place bank-abstract bank-check bank-picture
+.PHONY: bank-floorplan bank-place bank-route bank-final bank-abstract bank-check bank-picture bank-routed-picture
 bank-floorplan: $(BANK_DIR)/2_3_pins.odb
 bank-place: $(BANK_DIR)/3_3_detail_place.odb
+bank-route: $(BANK_DIR)/5_2_detail_route.odb
+bank-final: $(BANK_DIR)/6_final.odb $(BANK_DIR)/6_final.gds $(BANK_DIR)/hiu_bank.lef \
+    $(foreach corner,slow fast typical,$(BANK_DIR)/hiu_bank_$(corner).lib)
 bank-abstract: $(BANK_DIR)/hiu_bank.lef
 
 # Floorplan and scan targets, then the same check on each broken copy in
@@ -112,6 +161,7 @@ bank-check: $(BANK_DIR)/3_3_detail_place.def
 	done
 
 bank-picture: doc/images/hiu_bank_placed.png
+bank-routed-picture: doc/images/hiu_bank_routed.png
 
 # The picture is generated: make bank-picture writes it from the placed DEF.
 doc/images/hiu_bank_placed.png: $(BANK_DIR)/3_3_detail_place.def flow/common/picture.tcl
@@ -119,3 +169,8 @@ doc/images/hiu_bank_placed.png: $(BANK_DIR)/3_3_detail_place.def flow/common/pic
 	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) openroad -exit -no_init flow/common/picture.tcl \
 	    > $(BANK_LOGS)/picture.log 2>&1 || { tail -n 20 $(BANK_LOGS)/picture.log; exit 1; }
 
+# The picture is generated: make bank-routed-picture writes it from the final DEF.
+doc/images/hiu_bank_routed.png: $(BANK_DIR)/6_final.def flow/common/routed_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) openroad -exit -no_init flow/common/routed_picture.tcl \
+	    > $(BANK_LOGS)/routed_picture.log 2>&1 || { tail -n 20 $(BANK_LOGS)/routed_picture.log; exit 1; }
