@@ -47,13 +47,14 @@ $(BANK_VIEW_SDC): $(BANK_DIR)/1_synth.sdc
 	@grep -v '^[[:space:]]*set_driving_cell' $< > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
-$(BANK_DIR)/hiu_bank_%.lib: $(BANK_DIR)/3_3_detail_place.odb $(BANK_VIEW_SDC) $(TOP_DIR)/digest/bank_views
+# The views come from the routed bank and its extracted parasitics.
+$(BANK_DIR)/hiu_bank_%.lib: $(BANK_DIR)/6_final.odb $(BANK_DIR)/6_final.spef $(BANK_VIEW_SDC) $(BANK_DIR)/digest/timing_view
 	@mkdir -p $(TOP_DIR)/logs
 	@echo "hiu_bank: $* timing view"
 	@start=$$(date +%s); \
-	DESIGN=hiu_bank INPUT_DB=$< SDC=$(BANK_VIEW_SDC) VIEW_NAME=hiu_bank_$* OUTPUT_LIB=$@ \
+	DESIGN=hiu_bank INPUT_DB=$< SPEF=$(BANK_DIR)/6_final.spef SDC=$(BANK_VIEW_SDC) VIEW_NAME=hiu_bank_$* OUTPUT_LIB=$@ \
 	LIB_FILES="$(strip $(call corner_lib_files,$(view_corner_$*)))" \
-	$(PNR_RUN) flow/top/bank_views.tcl > $(TOP_DIR)/logs/bank_view_$*.log 2>&1 \
+	$(PNR_RUN) flow/bank/timing_view.tcl > $(TOP_DIR)/logs/bank_view_$*.log 2>&1 \
 	    || { tail -n 30 $(TOP_DIR)/logs/bank_view_$*.log; rm -f $@; exit 1; }; \
 	echo "bank_view_$* $$(( $$(date +%s) - start )) s" >> $(TOP_DIR)/logs/run_times.txt
 
