@@ -87,3 +87,40 @@ input_pct = [0, 40]
 output_pct = [0, 40]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+# Crossings between ring_clk and core_clk
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.map_valid"]
+to = ["u_sync_map_valid.stage1"]
+reason = "map_valid reaches the core through a two-flop synchronizer; its output enables every lookup"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_sync_map_valid.stage2"]
+to = ["u_sync_lookups.stage1"]
+reason = "the synchronized map_valid returns to the ring as the lookup status through a second two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_registers.error_clear"]
+to = ["u_sync_error_clear.stage1"]
+reason = "the error clear is a pulse of one ring cycle (4 ns, nearly four core cycles), which the core's synchronizer catches; the core then takes its rising edge"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_counter.errors"]
+to = ["u_sync_errors.stage1"]
+reason = "the three sticky error bits are levels that change at most once before software clears them, each through its own two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_registers.g_entry[*].entry", "u_registers.g_length[*].length"]
+to = ["u_map.arrival_*"]
+reason = "map entries and box lengths change only while map_valid is 0 and lookups have stopped; the lookup register loads only while the synchronized map_valid is 1"
+
+# Inputs that never change
+[[crossing]]
+scheme = "static"
+from = ["node_id"]
+reason = "the top ties node_id to the bank's number"
