@@ -234,13 +234,15 @@ flat-timing-runs:
 	    if [ ! -s $$file ]; then echo "FAIL flat timing: $$file is missing"; missing=1; fi; \
 	done; \
 	if [ $$missing -ne 0 ]; then echo "flat timing cannot run before both levels are routed"; exit 1; fi
-	@for mode in $(FLAT_MODES); do \
+	@failed=0; \
+	for mode in $(FLAT_MODES); do \
 	    log=$(FLAT_DIR)/$$mode.log; \
 	    $(call flat_run,$$mode,constraints/hiu_top_$$mode.sdc) > $$log 2>&1; status=$$?; \
 	    grep -h -E "^(pass|FAIL|annotation|flat_timing)" $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q "^flat_timing: $$mode meets" $$log; then \
-	        grep -q "^flat_timing:" $$log || tail -n 20 $$log; exit 1; fi; \
-	done
+	        grep -q "^flat_timing:" $$log || tail -n 20 $$log; failed=1; fi; \
+	done; \
+	exit $$failed
 
-flat-timing-broken: flat-timing-runs
+flat-timing-broken:
 	$(call fail_on_cases,tests/cases/flat_timing_*.sdc,flat_case_command)

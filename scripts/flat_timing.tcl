@@ -95,16 +95,38 @@ foreach line [split $setup_text "\n"] {
 }
 
 # Annotation
-# Every driver must have parasitics from one of the two extractions.
-with_output_to_variable annotation {report_parasitic_annotation}
+# Every driver that has a load must have parasitics from one of the two
+# extractions. Unused outputs (an adder's CON) and unused inputs have no wire.
+with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
 if {![regexp {Found ([0-9]+) unannotated drivers} $annotation -> unannotated]} {
     puts "FAIL report: no annotation count in: $annotation"
     exit 1
 }
-regexp {Found ([0-9]+) partially unannotated drivers} $annotation -> partial
-puts "annotation: $unannotated drivers without parasitics, [expr {[info exists partial] ? $partial : 0}] partly annotated"
-if {$unannotated > 0} {
-    puts "FAIL annotation: $unannotated drivers have no parasitics"
+set unloaded 0
+set missing {}
+foreach line [split $annotation "\n"] {
+    if {![regexp {^\s+(\S+)$} $line -> name]} {
+        continue
+    }
+    set object [get_pins -quiet $name]
+    if {![llength $object]} {
+        set object [get_ports -quiet $name]
+    }
+    set net [get_nets -quiet -of_objects $object]
+    set loads 0
+    if {[llength $net]} {
+        set loads [expr {[llength [get_pins -quiet -of_objects $net -filter "direction == input"]]
+            + [llength [get_ports -quiet -of_objects $net -filter "direction == output"]]}]
+    }
+    if {$loads == 0} {
+        incr unloaded
+    } else {
+        lappend missing $name
+    }
+}
+puts "annotation: $unannotated drivers without parasitics, $unloaded of them driving nothing"
+if {[llength $missing] || $unloaded != $unannotated} {
+    puts "FAIL annotation: [expr {$unannotated - $unloaded}] drivers with loads have no parasitics, such as [lrange $missing 0 9]"
     incr failures
 }
 
