@@ -22,7 +22,7 @@ module hiu_reset_tb;
     forever #(RING_HALF_NS) ring_clk = !ring_clk;
   end
 
-  // Inputs of the core clock
+  // Core clock ports
   logic [5:0]          link_valid;
   logic [5:0][143:0]   link_data;
   logic [5:0]          link_ready;
@@ -39,7 +39,7 @@ module hiu_reset_tb;
   logic [6:0]          rel_free_region;
   logic                rel_free_ready;
 
-  // Inputs of the ring clock
+  // Ring clock ports
   logic                ring_in_valid;
   logic [45:0]         ring_in_data;
   logic                ring_in_ready;
