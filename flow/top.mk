@@ -95,3 +95,74 @@ doc/images/hiu_top_placed.png: $(TOP_DIR)/3_3_detail_place.def flow/top/picture.
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEF_FILES)" DEF=$< IMAGE=$(abspath $@) \
 	    openroad -exit -no_init flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
+
+# From the clock tree on, the top is timed at the slow and the fast corner,
+# each with the bank's view of that corner.
+TOP_FAST_LIB_FILES = $(call corner_lib_files,FF) $(BANK_DIR)/hiu_bank_fast.lib
+top_corners = LIB_FILES="$(TOP_LIB_FILES)" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)"
+
+$(TOP_DIR)/digest/bank_fast: $(BANK_DIR)/hiu_bank_fast.lib FORCE
+	$(write_digest)
+
+$(addprefix $(TOP_DIR)/digest/,clock_tree global_route detail_route fill final): flow/top/open_corners.tcl
+
+# Bump pads on the M9 mesh
+$(TOP_DIR)/4_1_bumps.odb: $(TOP_DIR)/3_3_detail_place.odb $(TOP_DIR)/digest/bumps
+	$(call run_stage,top,bumps,INPUT_DB=$< LIB_FILES="$(TOP_LIB_FILES)" BUMP_FILE=$(TOP_DIR)/bumps.tsv)
+
+# Clock trees, then setup and hold repair behind them
+$(TOP_DIR)/digest/clock_tree: $(PNR_TREE_HOOK) $(PNR_REPAIR_HOOK)
+
+$(TOP_DIR)/4_2_clock_tree.odb: $(TOP_DIR)/4_1_bumps.odb $(TOP_DIR)/digest/clock_tree $(TOP_DIR)/digest/bank_fast
+	$(call run_stage,top,clock_tree,INPUT_DB=$< $(top_corners))
+
+.PHONY: top-cts
+top-cts: $(TOP_DIR)/4_2_clock_tree.odb
+
+# Global route, which stops on overflow, and repair on its routes
+$(TOP_DIR)/digest/global_route: $(PNR_REPAIR_HOOK)
+
+$(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/4_2_clock_tree.odb $(TOP_DIR)/digest/global_route
+	$(call run_stage,top,global_route,INPUT_DB=$< $(top_corners))
+
+# Detailed route and antenna check
+$(TOP_DIR)/5_2_detail_route.odb: $(TOP_DIR)/5_1_global_route.odb $(TOP_DIR)/digest/detail_route
+	$(call run_stage,top,detail_route,INPUT_DB=$< $(top_corners))
+
+.PHONY: top-global-route top-route
+top-global-route: $(TOP_DIR)/5_1_global_route.odb
+top-route: $(TOP_DIR)/5_2_detail_route.odb
+
+# Filler cells
+$(TOP_DIR)/5_3_fill.odb: $(TOP_DIR)/5_2_detail_route.odb $(TOP_DIR)/digest/fill
+	$(call run_stage,top,fill,INPUT_DB=$< $(top_corners))
+
+# Final database, DEF, netlist and parasitics
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_fill.odb $(TOP_DIR)/digest/final
+	$(call run_stage,top,final,INPUT_DB=$< $(top_corners) OUTPUT_DEF=$(TOP_DIR)/6_final.def \
+	    OUTPUT_NETLIST=$(TOP_DIR)/6_final.v OUTPUT_SPEF=$(TOP_DIR)/6_final.spef)
+
+$(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+
+# GDS with the banks' own layouts in place of their abstracts
+TOP_GDS_FILES = $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+
+$(TOP_DIR)/6_final.gds: $(TOP_DIR)/6_final.def $(BANK_DIR)/6_final.gds flow/top/merge_gds.py
+	@echo "hiu_top: GDS"
+	@DEF=$< OUTPUT_GDS=$@ LEF_FILES="$(TOP_LEF_FILES)" GDS_FILES="$(TOP_GDS_FILES)" \
+	    BLOCK_GDS_FILES=$(BANK_DIR)/6_final.gds GDS_ALLOW_EMPTY='^fakeram_' \
+	    $(PYTHON_EXE) flow/top/merge_gds.py > $(TOP_DIR)/logs/6_final_gds.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/6_final_gds.log; rm -f $@; exit 1; }
+
+.PHONY: top-final
+top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v
+
+.PHONY: top-routed-picture
+top-routed-picture: doc/images/hiu_top_routed.png
+
+# The picture is generated: make top-routed-picture writes it from the final DEF.
+doc/images/hiu_top_routed.png: $(TOP_DIR)/6_final.def flow/top/routed_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEF_FILES)" DEF=$< IMAGE=$(abspath $@) \
+	    openroad -exit -no_init flow/top/routed_picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 \
+	    || { tail -n 20 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
