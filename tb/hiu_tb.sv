@@ -179,6 +179,8 @@ module hiu_tb;
   // Read ports
   fifo #(read_item_t) read_q[BANKS];
   fifo #(read_item_t) read_outstanding[BANKS];
+  bit read_ready_seen[BANKS] = '{default: 1'b0};
+  bit read_displaced[int];
   int read_latency_max = 0;
   int reads_done = 0;
   int region_reads_pending[REGIONS] = '{default: 0};
@@ -314,8 +316,11 @@ module hiu_tb;
         if (rd_data_valid[b] !== 1'b0)
           fail($sformatf("rd%0d_data_valid high in core reset", b));
     end
-    for (int b = 0; b < BANKS; b++)
+    for (int b = 0; b < BANKS; b++) begin
       read_outstanding[b].clear();
+      read_ready_seen[b] = 1'b0;
+    end
+    read_displaced.delete();
     rel_offer_open = 1'b0;
   endfunction
 
@@ -458,6 +463,11 @@ module hiu_tb;
             read_latency_max = latency;
           if (latency < 3 || latency > 4)
             fail($sformatf("bank %0d read of slot %0d took %0d cycles", b, item.slot, latency));
+          if (read_displaced.exists(read_key(b, item.accepted))) begin
+            read_displaced.delete(read_key(b, item.accepted));
+            if (latency != 4)
+              fail($sformatf("rd%0d_req_ready fell for a read of slot %0d that was not displaced", b, item.slot));
+          end
           message = model.check_read(b, item.slot, rd_data[b]);
           if (message != "")
             fail(message);
@@ -470,6 +480,24 @@ module hiu_tb;
           end
         end
       end
+
+      // Out of reset, ready falls only in the cycle in which a displaced read holds the pipeline,
+      // which is the read taken two edges earlier
+      if (rd_req_ready[b] === 1'b1) begin
+        read_ready_seen[b] = 1'b1;
+      end
+      else if (read_ready_seen[b]) begin
+        bit found;
+        found = 1'b0;
+        for (int i = 0; i < read_outstanding[b].size(); i++)
+          if (read_outstanding[b].at(i).accepted == cycle - 2)
+            found = 1'b1;
+        if (found)
+          read_displaced[read_key(b, cycle - 2)] = 1'b1;
+        else
+          fail($sformatf("rd%0d_req_ready low with no read in the pipeline to displace", b));
+      end
+
       if (rd_req_valid[b] && rd_req_ready[b] === 1'b1) begin
         read_item_t item;
         item = read_q[b].pop();
@@ -477,6 +505,10 @@ module hiu_tb;
         read_outstanding[b].push(item);
       end
     end
+  endfunction
+
+  function automatic int read_key(int bank, int accepted);
+    return accepted * BANKS + bank;
   endfunction
 
   function automatic void core_drive();
