@@ -15,7 +15,7 @@ all:
 
 # Continuous integration: each step is a target ci-NAME, run by scripts/ci_steps.sh.
 # Steps joined by commas run side by side.
-CI_STEPS := lock,synth bank-function,top-function,bank-layout bank-check bank-equiv bank-early,top-early
+CI_STEPS := lock,synth bank-function,top-function,bank-layout own-checks bank-check bank-equiv bank-early,top-early
 SIGNOFF_OUT := $(BUILD)/signoff
 comma := ,
 
@@ -33,6 +33,8 @@ ci-top-function:
 	signoff run signoff/hiu_top.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-synth: synth
+
+ci-own-checks: reset-sim scan-shift-bank scan-shift-broken
 
 ci-bank-layout: bank-place
 

@@ -212,10 +212,10 @@ edge  position, columns 0 and 1    position, columns 2 and 3    count record
 The requirement is at most 12 cycles from a region's last record at a link
 port to its release. ``rel_valid`` rises at edge 9 of the table, 8 cycles after
 the edge that accepted the last record, and the testbench's latency run
-measures 8 (``release_latency_cycles``). Read latency is 3 cycles, or 4 when a waiting write displaces the
-read, against a limit of 4. A free clears every bank's counters within 4 edges
-and returns its region to idle at the top within 7, well inside the 16-cycle
-input rule.
+measures 8 (``release_latency_cycles``). Read latency is 3 cycles, or 4 when
+a waiting write displaces the read, against a limit of 4. A free clears every
+bank's counters within 6 cycles (4 edges in the cycle model) and returns its
+region to idle at the top within 7, well inside the 16-cycle input rule.
 
 The credit loop, from a grant to the credit's return to the crossbar, is 5
 cycles for columns 0 and 1 and 7 for columns 2 and 3, inside the eight credits
@@ -327,7 +327,8 @@ Every flip-flop except the synchronizers' first stages and the two reset
 synchronizers is a scan flip-flop. Chains never mix clocks, hold at most 1,400
 flip-flops and never end on a synchronizer's first stage. A bank has six
 chains, four on ``core_clk`` and two on ``ring_clk``, and the top's own logic
-has eight. The scan ports stand in the RTL, and the chains are stitched by
+has twelve, eleven on ``core_clk`` and one on ``ring_clk``, because its 12,500
+core flip-flops would not fit seven chains of 1,400. The scan ports stand in the RTL, and the chains are stitched by
 location after a first global placement. Clock gates are ``ICGx1`` cells behind
 the wrapper ``hiu_clock_gate``, with the test enable on ``scan_en``.
 

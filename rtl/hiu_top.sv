@@ -93,7 +93,7 @@ module hiu_top #(
   input  logic              ring_out_ready,
 
   input  logic              scan_en,
-  // The top's own chains 48 to 55 are stitched after placement
+  // The top's own chains 48 to 59 are stitched after placement
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [SCAN_W-1:0] scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
