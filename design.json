@@ -64,7 +64,8 @@
       "+test=errors",
       "+test=collisions",
       "+test=sources",
-      "+test=registers"
+      "+test=registers",
+      "+test=regions"
     ],
     "timescale": "1ns/1ps"
   },

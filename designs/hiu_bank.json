@@ -65,7 +65,8 @@
       "+test=errors",
       "+test=collisions",
       "+test=sources",
-      "+test=registers"
+      "+test=registers",
+      "+test=regions"
     ],
     "timescale": "1ns/1ps"
   },

@@ -165,6 +165,10 @@ module hiu_tb;
   int region_subbox[REGIONS];
   int atom_counter = 1;
 
+  // Bank whose ingress queue the region run fills, and the burst of one port alone
+  localparam int FILL_BANK = 6;
+  localparam int LONE_RECORDS = 72;
+
   // Link drivers
   fifo #(link_item_t) link_q[PORTS];
   bit link_pause[PORTS] = '{default: 1'b0};
@@ -829,6 +833,57 @@ module hiu_tb;
       else
         workload_state[pick] = 2;
     end
+  endfunction
+
+  // Step counts of the region runs. They differ between regions in every step, and over
+  // steps 0 to 2 every region has shares with each of bits 0 to 3 set, and share 0 in some banks.
+  function automatic int mix_count(int region, int step);
+    return (46 * region + 77 * step + 5) % 105;
+  endfunction
+
+  // Regions interleaved record by record on one port, each count after count_at[i] of its records
+  function automatic void send_mix(int port, int regions[$], int counts[$], int count_at[$]);
+    int next_seq[$];
+    bit left;
+    foreach (regions[i])
+      next_seq.push_back(0);
+    do begin
+      left = 1'b0;
+      foreach (regions[i]) begin
+        if (next_seq[i] == count_at[i])
+          void'(send(port, region_count(regions[i], counts[i])));
+        if (next_seq[i] < counts[i])
+          void'(send(port, region_record(regions[i], next_seq[i])));
+        if (next_seq[i] <= counts[i])
+          next_seq[i]++;
+        if (next_seq[i] <= counts[i])
+          left = 1'b1;
+      end
+    end while (left);
+  endfunction
+
+  // One step of the regions from first to last, region r on port (r - first) % 6, with every
+  // count first (place 0), last (place 1) or at a random place among the records (place 2)
+  function automatic void send_region_step(int step, int place, int first = 0, int last = REGIONS - 1);
+    for (int p = 0; p < PORTS; p++) begin
+      int regions[$];
+      int counts[$];
+      int count_at[$];
+      for (int r = first + p; r <= last; r += PORTS) begin
+        int n;
+        n = mix_count(r, step);
+        regions.push_back(r);
+        counts.push_back(n);
+        count_at.push_back((place == 0) ? 0 : (place == 1) ? n : $urandom_range(0, n));
+      end
+      send_mix(p, regions, counts, count_at);
+    end
+  endfunction
+
+  function automatic void check_release_totals(string when, int first, int last, int want);
+    for (int r = first; r <= last; r++)
+      if (release_total[r] != want)
+        fail($sformatf("%s: region %0d released %0d times, expected %0d", when, r, release_total[r], want));
   endfunction
 
   // Offsets swept around an event; the outcome must flip once, from the early-arrival one
@@ -1938,6 +1993,172 @@ module hiu_tb;
       check_errors("input rule");
     endtask
 
+    // Core reset of 10 cycles with the links quiet. The senders drop whatever they still hold.
+    task core_reset_pulse();
+      core_rst_n = 1'b0;
+      model.core_reset();
+      clear_core_side();
+      wait_cycles(10);
+      core_rst_n = 1'b1;
+      wait_cycles(10);
+    endtask
+
+    task test_regions();
+      int lone_tags[PORTS][LONE_RECORDS];
+      int slowest;
+      int pulses;
+      int waiting;
+      setup();
+
+      // Every port alone sends records for one bank, six banks at a time, in eight rounds that
+      // pair every port with every bank. A lone asker is granted in every cycle, so each port
+      // must take one record a cycle. A burst well past the link buffer's depth is needed
+      // before a lost grant shows at the port. The records carry an unmapped key and miss.
+      slowest = 0;
+      for (int round = 0; round < BANKS; round++) begin
+        for (int p = 0; p < PORTS; p++)
+          for (int i = 0; i < LONE_RECORDS; i++)
+            lone_tags[p][i] = send(p, position_record(0, 7, 8 * i + (p + round) % BANKS, fresh_payload()));
+        wait_links_empty();
+        for (int p = 0; p < PORTS; p++) begin
+          int spread;
+          spread = link_accept_edge[lone_tags[p][LONE_RECORDS - 1]] - link_accept_edge[lone_tags[p][0]];
+          if (spread > slowest)
+            slowest = spread;
+          if (spread > LONE_RECORDS - 1)
+            fail($sformatf("link%0d alone took %0d cycles for %0d records to bank %0d", p, spread + 1,
+                           LONE_RECORDS, (p + round) % BANKS));
+        end
+      end
+      $display("lone ports: %0d records in %0d cycles at the slowest", LONE_RECORDS, slowest + 1);
+      check_errors("lone ports");
+
+      // Three steps of every region, with the count among, before and after the records
+      for (int step = 0; step < 3; step++) begin
+        send_region_step(step, (step + 2) % 3);
+        drain(8000);
+        wait_cycles(20);
+      end
+      check_release_totals("three steps", 0, REGIONS - 1, 3);
+      check_errors("three steps");
+
+      // A count whose share has one bit from 4 to 10 set, and then one record in every bank. The
+      // region is complete only if its bank lost that bit; with bit 10, bank 7 has share 1023
+      // and the lost bit would drop the others' records as over-counts instead. A core reset
+      // clears the regions after every pass.
+      for (int pass = 0; pass < 7; pass++) begin
+        for (int r = 0; r < REGIONS; r++) begin
+          int bit_index;
+          bit_index = 4 + (r + pass) % 7;
+          void'(send(r % PORTS, region_count(r, (bit_index == 10) ? 8191 : 8 * ((1 << bit_index) + 1))));
+        end
+        wait_links_empty();
+        wait_cycles(20);
+        for (int r = 0; r < REGIONS; r++)
+          for (int b = 0; b < BANKS; b++)
+            void'(send((r + b) % PORTS, region_record(r, b)));
+        wait_links_empty();
+        wait_cycles(40);
+        check_release_totals($sformatf("high count bits, pass %0d", pass), 0, REGIONS - 1, 3);
+        check_errors($sformatf("high count bits, pass %0d", pass));
+        core_reset_pulse();
+      end
+
+      // A core reset with a release held and regions complete, partly counted or only counted,
+      // then a clean step of every region
+      rel_ready_on = 1'b0;
+      for (int p = 0; p < PORTS; p++) begin
+        int regions[$];
+        int counts[$];
+        int count_at[$];
+        for (int r = p; r < REGIONS; r += PORTS) begin
+          int n;
+          n = mix_count(r, 3);
+          regions.push_back(r);
+          if (r % 3 == 0) begin
+            counts.push_back(n);
+            count_at.push_back($urandom_range(0, n));
+          end
+          else if (r % 3 == 1) begin
+            counts.push_back(n / 2);
+            count_at.push_back(n + 1);
+          end
+          else begin
+            counts.push_back(0);
+            count_at.push_back(1);
+            void'(send(p, region_count(r, n)));
+          end
+        end
+        send_mix(p, regions, counts, count_at);
+      end
+      wait_links_empty();
+      wait_cycles(40);
+      if (rel_valid !== 1'b1)
+        fail("no complete region offered before the core reset");
+      core_reset_pulse();
+      rel_ready_on = 1'b1;
+      send_region_step(3, 2);
+      drain(8000);
+      check_release_totals("clean step after the core reset", 0, REGIONS - 1, 4);
+      check_errors("clean step after the core reset");
+
+      // Bank 6 loses map_valid in short pulses under a long burst of its own records. Each pulse
+      // stops its lookups long enough for its ingress queue to fill while the link buffers wait,
+      // and the crossbar then refills every entry as it drains. The pulses fall at varied points
+      // of the burst, so the queue fills with its tail on each entry.
+      for (int k = 0; k < 13; k++)
+        for (int r = 0; r < 32; r++)
+          void'(send((r + k) % PORTS, region_record(r, 8 * k + FILL_BANK)));
+      pulses = 0;
+      do begin
+        void'(ring_post(1'b1, FILL_BANK, ADDR_MAP_VALID, 32'h0));
+        wait_cycles(16);
+        void'(ring_post(1'b1, FILL_BANK, ADDR_MAP_VALID, 32'h1));
+        wait_cycles(8 + pulses % 5);
+        pulses++;
+        waiting = 0;
+        for (int p = 0; p < PORTS; p++)
+          waiting += link_q[p].size();
+      end while (waiting > 0 && pulses < 100);
+      $display("full ingress queue: %0d map_valid pulses at bank %0d", pulses, FILL_BANK);
+      if (pulses < 24)
+        fail($sformatf("only %0d map_valid pulses fell inside the burst to bank %0d", pulses, FILL_BANK));
+      ring_flush();
+      enable_maps();
+      for (int r = 0; r < 32; r++) begin
+        for (int seq = 0; seq < FULL_N; seq++)
+          if (seq % 8 != FILL_BANK)
+            void'(send(seq % PORTS, region_record(r, seq)));
+        void'(send(r % PORTS, region_count(r, FULL_N)));
+      end
+      drain(8000);
+      wait_cycles(20);
+      check_release_totals("full ingress queue", 0, 31, 5);
+      check_errors("full ingress queue");
+
+      // Stride-4 reads, bank b on SRAM b % 4, over the slots of regions 64 and up that hold a
+      // record, while every bank takes a step of regions 0 to 63. Writes then wait for their
+      // SRAM and displace reads on all four SRAMs.
+      for (int b = 0; b < BANKS; b++) begin
+        int slots[$];
+        for (int r = 64; r < REGIONS; r++)
+          for (int i = 0; i < model.contents[b][r].size(); i++)
+            if ((model.region_base(b, r) + i) % 4 == b % 4)
+              slots.push_back(model.region_base(b, r) + i);
+        if (slots.size() == 0)
+          fail($sformatf("bank %0d has no stored slot on SRAM %0d to read", b, b % 4));
+        else
+          for (int i = 0; i < 700; i++)
+            read_q[b].push('{slot: slots[i % slots.size()], region: -1, accepted: 0});
+      end
+      wait_cycles(10);
+      send_region_step(4, 2, 0, 63);
+      drain(8000);
+      check_release_totals("writes under stride reads", 0, 31, 6);
+      check_release_totals("writes under stride reads", 32, 63, 5);
+      check_errors("writes under stride reads");
+    endtask
+
     task test_sources();
       logic [31:0] faces[6];
       setup(26, 1'b1);
@@ -2181,6 +2402,10 @@ module hiu_tb;
       "sources": begin
         watchdog_cycles = 40000;
         tasks.test_sources();
+      end
+      "regions": begin
+        watchdog_cycles = 60000;
+        tasks.test_regions();
       end
       "registers": begin
         watchdog_cycles = 60000;
