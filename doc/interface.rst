@@ -89,6 +89,9 @@ scan_in                 in    SCAN_W      chain inputs
 scan_out                out   SCAN_W      chain outputs
 ======================= ===== =========== ====================================
 
+A port whose records all go to one bank that no other port is sending to is
+taken at one record per cycle.
+
 Read data for bank b leaves exactly 3 cycles after the request is accepted
 (request accepted at edge t, ``rd{b}_data_valid`` high after edge t+3), or 4
 cycles when a waiting write displaces the read. Read data keeps request order.
@@ -286,7 +289,8 @@ SRAM's earlier contents; the scheduler reads only released regions, whose
 records have all been written.
 
 ``rd_req_ready`` can fall for one cycle when a displaced read holds the read
-pipeline.
+pipeline, which is two cycles after that read was accepted. Outside reset it
+is low in no other cycle.
 
 Under a continuous read stream to one SRAM, a write loaded into its buffer at
 cycle t is written at cycle t+3, and the buffer takes the next record in that
