@@ -5,13 +5,18 @@ TOP_DIR := $(BUILD)/hiu_top
 $(TOP_DIR)/digest/%: flow/top/%.tcl $(BANK_COMMON) FORCE
 	$(write_digest)
 
-# The banks by their abstract and their slow timing view
-TOP_LEF_FILES = $(LEF_FILES) $(BANK_DIR)/hiu_bank.lef
+# The banks by their abstract, as the top routes to it, and their slow timing view
+TOP_BANK_LEF = $(TOP_DIR)/hiu_bank.lef
+TOP_LEF_FILES = $(LEF_FILES) $(TOP_BANK_LEF)
 TOP_LIB_FILES = $(LIB_FILES) $(BANK_DIR)/hiu_bank_slow.lib
+
+$(TOP_BANK_LEF): $(BANK_DIR)/hiu_bank.lef flow/top/bank_abstract.tcl
+	@mkdir -p $(@D)
+	tclsh flow/top/bank_abstract.tcl $< $@
 
 # The bank's abstract and slow view by content, so that a bank run that
 # writes them unchanged starts no top run
-$(TOP_DIR)/digest/bank: $(BANK_DIR)/hiu_bank.lef $(BANK_DIR)/hiu_bank_slow.lib FORCE
+$(TOP_DIR)/digest/bank: $(TOP_BANK_LEF) $(BANK_DIR)/hiu_bank_slow.lib FORCE
 	$(write_digest)
 
 # Outline, banks, grid and pins
@@ -120,7 +125,7 @@ $(TOP_DIR)/4_2_clock_tree.odb: $(TOP_DIR)/4_1_bumps.odb $(TOP_DIR)/digest/clock_
 top-cts: $(TOP_DIR)/4_2_clock_tree.odb
 
 # Global route, which stops on overflow, and repair on its routes
-$(TOP_DIR)/digest/global_route: $(PNR_REPAIR_HOOK)
+$(TOP_DIR)/digest/global_route: $(PNR_REPAIR_HOOK) $(PNR_ROUTE_HOOK)
 
 $(TOP_DIR)/5_1_global_route.odb: $(TOP_DIR)/4_2_clock_tree.odb $(TOP_DIR)/digest/global_route
 	$(call run_stage,top,global_route,INPUT_DB=$< $(top_corners))

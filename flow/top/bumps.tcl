@@ -5,6 +5,29 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set m9 [[ord::get_db_tech] findLayer M9]
 
+# Straps inside the die
+# The grid's straps end 9 nm past the die's edges, which the router counts as
+# violations on M9, so every supply wire is cut back to the die.
+foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia]} {
+                continue
+            }
+            set x0 [expr {max([$box xMin], [$die xMin])}]
+            set y0 [expr {max([$box yMin], [$die yMin])}]
+            set x1 [expr {min([$box xMax], [$die xMax])}]
+            set y1 [expr {min([$box yMax], [$die yMax])}]
+            if {$x0 != [$box xMin] || $y0 != [$box yMin] || $x1 != [$box xMax] || $y1 != [$box yMax]} {
+                set layer [$box getTechLayer]
+                set type [$box getWireShapeType]
+                odb::dbSBox_destroy $box
+                odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 $type
+            }
+        }
+    }
+}
+
 # M9 straps by net
 proc strap_centres {net layer} {
     set centres {}

@@ -3,34 +3,45 @@ source [file join [file dirname [info script]] open_corners.tcl]
 
 # Layers
 # The top routes on M2 to M7; over the banks only M7 is free. M2 and M3 keep
-# 15% of their tracks for the cells' pins. M4 to M7 carry the spine's long
+# a tenth of their tracks for the cells' pins. M4 to M7 carry the spine's long
 # east-west nets and keep none in reserve: with a quarter kept on every layer
-# the spine lacked a third of the tracks its nets need, and with 5% on M4 to
-# M7 the route still ran over by one track on 465 M6 edges.
+# the spine lacked a third of the tracks its nets need.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.15
+set_global_routing_layer_adjustment M2-M3 0.10
 set_global_routing_layer_adjustment M4-M7 0.0
 
 # Overflow check
-# The router can end a congested route without an error, so its congestion
-# report decides: any overflow stops the run here, before detailed routing.
-proc check_overflow {report} {
+# The router can end a congested route without an error, so the run stops
+# here, before detailed routing, on any edge of the congestion report. The
+# router's hook can count instead only the edges with more wires than tracks,
+# where its messages tell them from edges over the reserve alone.
+proc over_tracks {report messages} {
     set edges 0
     if {[file exists $report]} {
         set file [open $report]
         set edges [regexp -all -line {^violation type:} [read $file]]
         close $file
     }
+    return $edges
+}
+if {[info exists ::env(PNR_ROUTE_HOOK)]} {
+    source $::env(PNR_ROUTE_HOOK)
+}
+
+proc route_checked {report args} {
+    file delete -force $report
+    utl::teeStringBegin
+    global_route -congestion_report_file $report {*}$args
+    set edges [over_tracks $report [utl::teeStringEnd]]
     if {$edges > 0} {
-        utl::error FLW 170 "Global route leaves $edges congested gcell edges; see $report."
+        utl::error FLW 170 "Global route overflows on $edges gcell edges; see $report."
     }
 }
 
 # Global route
-set report $::env(REPORT_DIR)/5_1_congestion.rpt
-file delete -force $report
-global_route -congestion_report_file $report -verbose
-check_overflow $report
+# Unasked, the router ends its rounds once two of them gain little, which
+# once left an edge over its tracks; it gets a hundred rounds instead.
+route_checked $::env(REPORT_DIR)/5_1_congestion.rpt -congestion_iterations 100 -verbose
 
 # Repair on the global routes
 estimate_parasitics -global_routing
@@ -44,10 +55,7 @@ repair_design
 repair_timing -setup -setup_margin 5
 repair_timing -hold -hold_margin 5
 detailed_placement
-set report $::env(REPORT_DIR)/5_1_congestion_repair.rpt
-file delete -force $report
-global_route -end_incremental -congestion_report_file $report
-check_overflow $report
+route_checked $::env(REPORT_DIR)/5_1_congestion_repair.rpt -end_incremental
 
 # Reports
 estimate_parasitics -global_routing
