@@ -3,9 +3,12 @@ Runs
 
 Every layout run that decided something, newest last. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with the functional constraints, 5% derates and
-30 ps of setup uncertainty, on placement parasitics and ideal clocks; hold is
-not judged before the clock tree. Overflow is the global placer's final
-overflow. Nothing has been routed yet, so there are no DRC counts.
+30 ps of setup uncertainty. Placed runs are timed on placement parasitics and
+ideal clocks, with hold not judged and the global placer's final overflow.
+Routed runs are timed on extracted parasitics behind the clock tree, hold at
+the worse of the slow and the fast corner, with the global router's overflow
+and the detailed router's violation count; a sign-off run gives the sign-off
+command's own figures.
 
 === ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
 run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold   overflow   DRC   area                        record
@@ -16,6 +19,8 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 4   cd084f4      top     64    detailed placement    -36.5     -0.115    --     --         --    606 x 311.04 um             :doc:`r03_top_first_placement`
 5   e402d75      bank    76    detailed placement    +54.4     0         --     0.099      --    149.4 x 118.8 um, 54.1%     :doc:`r04_regions_76`
 6   e402d75      top     76    detailed placement    +5.3      0         --     0.099      --    627.6 x 315.36 um           :doc:`r04_regions_76`
+7   5ab64f4      bank    76    final, GDS            +67.4     0         +4.4   0          0     149.4 x 118.8 um, 56.1%     :doc:`r05_bank_route`
+8   203ec33      bank    76    sign-off              +97.9     0         +5.7   0          0     149.4 x 118.8 um, 56.1%     :doc:`r06_bank_signoff`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
 
 .. toctree::
@@ -25,3 +30,5 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r02_regions_sweep
    r03_top_first_placement
    r04_regions_76
+   r05_bank_route
+   r06_bank_signoff
