@@ -1,0 +1,17 @@
+name,figure,value
+hiu_bank,bench_read_latency_cycles,4
+hiu_bank,bench_records_per_cycle,6
+hiu_bank,bench_release_latency_cycles,8
+hiu_bank,cell_area_um2,4257.3
+hiu_bank,core_area_um2,17738
+hiu_bank,die_area_um2,17748.7
+hiu_bank,excepted_endpoints,14338
+hiu_bank,exceptions,13
+hiu_bank,hold_slack_ns,0.005695
+hiu_bank,max_delays_ns,19.0416
+hiu_bank,period_ns,1.0416
+hiu_bank,power_mw,22.9783
+hiu_bank,setup_slack_ns,0.097935
+hiu_bank,synth_cells,18430
+hiu_bank,timed_endpoints,33877
+hiu_bank,wire_length_um,274605
