@@ -806,14 +806,18 @@ module hiu_tb;
       if (link_q[p].size() > 0)
         continue;
 
-      // Start a waiting region, the one that became eligible this cycle first
-      if (!workload_stop && workload_active[p].size() < 3) begin
+      // Start a waiting region, the one that became eligible this cycle first. That one starts
+      // even with three regions active, so some step follows its free by exactly 16 cycles
+      // whatever the random step lengths were.
+      if (!workload_stop) begin
         int start;
         start = -1;
         for (int r = 0; r < REGIONS; r++)
           if (workload_port[r] == p && workload_state[r] == 0 && workload_eligible[r] <= cycle + 1)
             if (start < 0 || workload_eligible[r] == cycle + 1)
               start = r;
+        if (start >= 0 && workload_active[p].size() >= 3 && workload_eligible[start] != cycle + 1)
+          start = -1;
         if (start >= 0) begin
           workload_new_step(start);
           workload_state[start] = 1;
