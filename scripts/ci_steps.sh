@@ -14,7 +14,11 @@ for group in "$@"; do
     declare -A starts=()
     for step in "${steps[@]}"; do
         starts[$step]=$(date +%s)
-        make --no-print-directory "ci-$step" > "$build/ci/$step.log" 2>&1 &
+        rm -f "$build/ci/$step.end"
+        ( make --no-print-directory "ci-$step" > "$build/ci/$step.log" 2>&1
+          status=$?
+          date +%s > "$build/ci/$step.end"
+          exit $status ) &
         pids[$step]=$!
     done
     for step in "${steps[@]}"; do
@@ -26,7 +30,7 @@ for group in "$@"; do
             failed=$((failed + 1))
             failed_steps+=("$step")
         fi
-        printf '%-5s %-20s %5d s\n' "$result" "$step" $(( $(date +%s) - ${starts[$step]} ))
+        printf '%-5s %-20s %5d s\n' "$result" "$step" $(( $(cat "$build/ci/$step.end") - ${starts[$step]} ))
         if [ "$result" = FAIL ]; then
             tail -n 25 "$build/ci/$step.log" | sed 's/^/      /'
         fi
