@@ -30,7 +30,7 @@ ci-bank-function:
 	signoff run signoff/hiu_bank.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_bank_function
 
 ci-top-function:
-	signoff run signoff/hiu_top.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/hiu_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-synth: synth
 
