@@ -5,12 +5,15 @@
 # beyond it, over its pins too, so each of the top's wires into a spine-edge or
 # read-edge pin on M5 shorted with the obstruction (5,250 shorts in the first
 # detailed route). This copy clips every obstruction to the outline and opens
-# a notch in the M5 obstruction over each M5 pin, 0.2 um deep from the edge,
-# so that a wire can reach the pin in its own layer from outside.
+# a notch in the M5 and M6 obstructions over each M5 pin, 0.2 um deep from the
+# edge and 0.1 um to each side of the pin, so that a wire can reach the pin
+# in its own layer from outside, or by a via from M6 just above it. Notches of
+# 0.036 um to each side and on M5 alone left 3,534 spacing faults on M5 and
+# 2,281 shorts on M6.
 
 lassign $argv input output
 set edge 0.2
-set clearance 0.036
+set clearance 0.1
 
 set file [open $input]
 set lines [split [read $file] \n]
@@ -91,7 +94,7 @@ foreach line $lines {
         if {$x0 >= $x1 || $y0 >= $y1} {
             continue
         }
-        if {$layer ne "M5"} {
+        if {$layer ni {M5 M6}} {
             lappend result [rect $x0 $y0 $x1 $y1]
             continue
         }

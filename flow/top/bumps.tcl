@@ -5,13 +5,14 @@ set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
 set m9 [[ord::get_db_tech] findLayer M9]
 
-# Straps inside the die
-# The grid's straps end 9 nm past the die's edges, which the router counts as
-# violations on M9, so every supply wire is cut back to the die.
+# Mesh inside the die
+# The M8 and M9 straps end 9 nm past the die's edges, which the router counts
+# as violations, so they are cut back to the die. The straps below stay as
+# they are, since their ends carry the via stacks of the outer rails.
 foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
         foreach box [$swire getWires] {
-            if {[$box isVia]} {
+            if {[$box isVia] || [[$box getTechLayer] getName] ni {M8 M9}} {
                 continue
             }
             set x0 [expr {max([$box xMin], [$die xMin])}]

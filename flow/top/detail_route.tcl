@@ -9,13 +9,9 @@ detailed_route -output_drc $::env(REPORT_DIR)/5_2_route_drc.rpt -droute_end_iter
 # nothing; it runs so that a rule added later is not passed over.
 check_antennas -report_file $::env(REPORT_DIR)/5_2_antenna.log
 
-# Reports
 global_connect
 check_supply_pins
-set_propagated_clock [all_clocks]
-extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
-report_worst_slack -max
-report_tns
-report_worst_slack -min
 
+# The router's violations stand in its report and log; timing on extracted
+# wires is reported at the final stage.
 write_db $::env(OUTPUT_DB)

@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] open_corners.tcl]
 # Hand-off views
 write_db $::env(OUTPUT_DB)
 write_def $::env(OUTPUT_DEF)
-write_verilog -remove_cells {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R TAPCELL_ASAP7_75t_R} $::env(OUTPUT_NETLIST)
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(OUTPUT_NETLIST)
 
 # Extracted timing
 set_propagated_clock [all_clocks]

@@ -20,11 +20,13 @@ for path in lef_files:
 
 # DEF by the platform's technology
 # The LEF files are given by absolute path, because the technology file
-# names them relative to the DEF's folder.
+# names them relative to the DEF's folder, and none is read from that folder,
+# which holds the top's copy of the bank's abstract.
 technology = db.Technology()
 technology.load(os.path.join(platform, "KLayout", "asap7.lyt"))
 options = technology.load_layout_options
 options.lefdef_config.lef_files = lef_files
+options.lefdef_config.read_lef_with_def = False
 layout = db.Layout()
 layout.read(os.environ["DEF"], options)
 top = layout.top_cell()

@@ -8,5 +8,5 @@ read_def $::env(DEF)
 save_image -resolution 0.4 \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
-    -display_option {Physical/Fill cells false} \
+    -display_option {{Instances/Physical/Fill cell} false} \
     $::env(IMAGE)
