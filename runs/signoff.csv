@@ -10,7 +10,7 @@ hiu_bank,exceptions,13
 hiu_bank,hold_slack_ns,0.005695
 hiu_bank,max_delays_ns,19.0416
 hiu_bank,period_ns,1.0416
-hiu_bank,power_mw,22.9783
+hiu_bank,power_mw,23.0262
 hiu_bank,setup_slack_ns,0.097935
 hiu_bank,synth_cells,18430
 hiu_bank,timed_endpoints,33877
