@@ -1,5 +1,5 @@
-Run 9: the bank signs off at 960 MHz
-====================================
+Run 15: the bank signs off at 960 MHz
+=====================================
 
 After run 8 the testbench was changed twice, with no change to the RTL or the
 layout. A region run was added that drives every region, every port-bank pair
@@ -21,7 +21,7 @@ top's own sign-off running beside it)::
     SIGNOFF PASS hiu_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
 
 ========================== ============== ==============
-figure                     run 8          run 9
+figure                     run 8          run 15
 ========================== ============== ==============
 verdict                    OPEN           PASS
 gate simulation            16 of 18       18 of 18
