@@ -21,6 +21,13 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 6   e402d75      top     76    detailed placement    +5.3      0         --     0.099      --    627.6 x 315.36 um           :doc:`r04_regions_76`
 7   5ab64f4      bank    76    final, GDS            +67.4     0         +4.4   0          0     149.4 x 118.8 um, 56.1%     :doc:`r05_bank_route`
 8   203ec33      bank    76    sign-off              +97.9     0         +5.7   0          0     149.4 x 118.8 um, 56.1%     :doc:`r06_bank_signoff`
+9   9a80639      top     76    detailed route        -119      --        +7.2   26,966     --    627.6 x 315.36 um           :doc:`r07_top_route`
+10  9a80639      top     76    global route          -166      --        +2.9   75         --    627.6 x 330.48 um           :doc:`r07_top_route`
+11  9a80639      top     76    global route          -197      --        +6.3   47         --    627.6 x 330.48 um           :doc:`r07_top_route`
+12  c1356a3      top     76    detailed route        -196      --        +5.2   10         5,855 627.6 x 330.48 um           :doc:`r07_top_route`
+13  c1356a3      top     76    detailed route        -185      --        +8.1   0          6,337 627.6 x 330.48 um           :doc:`r07_top_route`
+14  a31c785      top     76    final, GDS            +37.8     0         -27.8  0          0     627.6 x 330.48 um, 75%      :doc:`r07_top_route`
+15  88c95b7      bank    76    sign-off (PASS)       +97.9     0         +5.7   0          0     149.4 x 118.8 um, 56.1%     :doc:`r09_bank_signoff_pass`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
 
 .. toctree::
@@ -32,3 +39,5 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r04_regions_76
    r05_bank_route
    r06_bank_signoff
+   r09_bank_signoff_pass
+   r07_top_route

@@ -32,8 +32,13 @@ with its abstract and timing views and a passing sign-off run.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- the top's full sign-off run (the top is routed), and with it flat timing
-  across the hierarchy and the scan shift on the top's final netlist;
+- the top's full sign-off: the top is routed (run 14) with setup met at the
+  slow corner (+37.8 ps) but hold missed by up to 27.8 ps at the fast corner
+  on 27 ends, which a repair on the extracted routes must close; with it,
+  flat timing across the hierarchy and the scan shift on the top's final
+  netlist;
+- the top's own logic is far above its estimate: 45,217 cells synthesized and
+  90,680 after routing, half of them repair and hold buffers (run 14);
 - the 1.0 GHz timing ECO (B0) and the hand-off views of the top.
 
 Layout figures come from commit `e402d75` (runs 5 and 6) and `88c95b7` (runs
