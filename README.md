@@ -41,6 +41,20 @@ Open, each listed in [signoff/pending](signoff/pending) with its figure:
   90,680 after routing, half of them repair and hold buffers (run 14);
 - the 1.0 GHz timing ECO (B0) and the hand-off views of the top.
 
+Known weaknesses, found by the runs and by reasoning:
+
+- Four mutants survive and are argued unreachable from the top: a lost reset
+  on one region's done flag and on a bank's clear input, and an extra clear
+  in the first cycle after reset, are all masked because every bank reset
+  lasts at least two edges; and one link buffer's free-entry count stuck low
+  only delays `link{p}_ready` by a cycle, for which the interface sets no
+  rule.
+- The core reset's bound at the top (`core_rst_n` at 40% of the period plus
+  one period to the synchronizer) leaves almost no time for the way from the
+  east pin, and flat timing on a trial database missed it by 155 ps.
+- The sign-off command's DRC deck samples windows (36 of the bank's 180 per
+  run), and its LVS extracts no devices and treats the SRAMs as black boxes.
+
 Layout figures come from commit `e402d75` (runs 5 and 6) and `88c95b7` (runs
 7, 8 and 15, the bank's routed database), listed in [runs/runs.rst](runs/runs.rst); bench figures from the
 bench run at the commit that carries this README. The sign-off command's own
