@@ -28,6 +28,7 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 13  c1356a3      top     76    detailed route        -185      --        +8.1   0          6,337 627.6 x 330.48 um           :doc:`r07_top_route`
 14  a31c785      top     76    final, GDS            +37.8     0         -27.8  0          0     627.6 x 330.48 um, 75%      :doc:`r07_top_route`
 15  88c95b7      bank    76    sign-off (PASS)       +97.9     0         +5.7   0          0     149.4 x 118.8 um, 56.1%     :doc:`r09_bank_signoff_pass`
+16  a31c785      top     76    sign-off (partial)    -85.0     -0.178    +6.9   0          73,319 627.6 x 330.48 um, 75%     :doc:`r08_top_signoff`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
 
 .. toctree::
@@ -41,3 +42,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r06_bank_signoff
    r09_bank_signoff_pass
    r07_top_route
+   r08_top_signoff
