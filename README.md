@@ -32,11 +32,12 @@ with its abstract and timing views and a passing sign-off run.
 
 Open, each listed in [signoff/pending](signoff/pending) with its figure:
 
-- the top's full sign-off: the top is routed (run 14) with setup met at the
-  slow corner (+37.8 ps) but hold missed by up to 27.8 ps at the fast corner
-  on 27 ends, which a repair on the extracted routes must close; with it,
-  flat timing across the hierarchy and the scan shift on the top's final
-  netlist;
+- the top's full sign-off: the top is routed (run 14, setup +37.8 ps at the
+  slow corner); its first sign-off run (run 16) failed on unread seq inputs,
+  four LVS shorts, V6 spacing in the grid's via stacks, the core reset's
+  recovery (-85 ps) and four link-port setup paths (-8 ps), and was stopped
+  before the rest reported; flat timing and the scan shift on the top's
+  final netlist are open with it;
 - the top's own logic is far above its estimate: 45,217 cells synthesized and
   90,680 after routing, half of them repair and hold buffers (run 14);
 - the 1.0 GHz timing ECO (B0) and the hand-off views of the top.
