@@ -74,14 +74,16 @@ set_input_delay {*}$core_outside -max $port_delay [get_ports core_rst_n]
 set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside -max $port_delay [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
-# The core reset is asserted asynchronously into its synchronizer, so it is
-# bounded by one shift period and has no hold or removal check.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports core_rst_n]
-# The ring reset likewise.
-set_max_delay $shift_period -ignore_clock_latency -from [get_ports ring_rst_n]
-# Removal is not checked on the asynchronous core reset.
+# Each reset is asserted asynchronously and released through its two-flop
+# synchronizer; its release keeps the recovery check against its own clock,
+# from the port budget above, as in the functional mode.
+# Removal is not checked on the asynchronous core reset. Proof: its two
+# synchronizer stages are the only loads of core_rst_n; at a release too
+# close to the clock stage1 may go either way, while stage2 loads stage1's
+# 0 and stays low, so the synchronized release moves by one cycle at most.
 set_false_path -hold -from [get_ports core_rst_n]
-# Removal is not checked on the asynchronous ring reset.
+# Removal is not checked on the asynchronous ring reset, by the same
+# proof as the core reset's.
 set_false_path -hold -from [get_ports ring_rst_n]
 
 # Clock crossings

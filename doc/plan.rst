@@ -399,15 +399,18 @@ south (read)        read request and read data
 Top
 ~~~
 
-The top die is 627.6 x 315.36 um, which follows from the bank: four banks
-and five 6 um gaps across, two banks, the 64 um spine and two margins of
-about 6 um up. Banks 0 to 3 form the lower row, west to east, placed R0.
+The top die is 627.6 x 330.48 um, which follows from the bank: four banks
+and five 6 um gaps across, two banks, the 80 um spine and two margins of
+about 6 um up. The spine was first planned at 64 um for about 1,300
+east-west nets; the placed top has 2,322 (the crossbar's two lanes per link
+port alone are 1,632), and at 64 um global routing overflowed, so it is 80 um
+(runs 9 and 10). Banks 0 to 3 form the lower row, west to east, placed R0.
 Banks 4 to 7 form the upper row, placed MX, so every bank's spine edge faces
 the spine and its read edge faces the die edge. The columns are 155.4 um
 apart with 6 um channels. At its west end the spine carries
-about 1,300 east-west nets on M4 and M6, since M7 runs north-south over the
-banks. The link and clock ports sit on the 64 um of the west edge beside the
-spine, on M4 and M6 alternately, and the release, ring, reset and scan ports on
+about 2,300 east-west nets on M2, M4 and M6, since M7 runs north-south over
+the banks. The link and clock ports sit on the 80 um of the west edge beside
+the spine, on M4 and M6 alternately, and the release, ring, reset and scan ports on
 the east edge. The scan ports of the banks in columns 0 and 1 are the
 exception: they sit on the west edge with the link ports, because from banks
 0 and 4 a chain's last flip-flop is too far from the east edge for the

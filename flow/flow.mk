@@ -134,7 +134,9 @@ $(BANK_DIR)/6_final.gds: $(BANK_DIR)/6_final.def flow/common/merge_gds.py
 
 # Abstract for the top
 $(BANK_DIR)/hiu_bank.lef: $(BANK_DIR)/6_final.odb flow/bank/abstract.tcl
-	$(call run_stage,bank,abstract,INPUT_DB=$< OUTPUT_LEF=$@)
+	$(call run_stage,bank,abstract,INPUT_DB=$< OUTPUT_LEF=$@ OUTPUT_SHAPES_LEF=$(BANK_DIR)/hiu_bank_shapes.lef)
+
+$(BANK_DIR)/hiu_bank_shapes.lef: $(BANK_DIR)/hiu_bank.lef
 
 .PHONY: bank-floorplan bank-place bank-route bank-final bank-abstract bank-check bank-picture bank-routed-picture
 bank-floorplan: $(BANK_DIR)/2_3_pins.odb

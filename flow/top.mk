@@ -10,9 +10,9 @@ TOP_BANK_LEF = $(TOP_DIR)/hiu_bank.lef
 TOP_LEF_FILES = $(LEF_FILES) $(TOP_BANK_LEF)
 TOP_LIB_FILES = $(LIB_FILES) $(BANK_DIR)/hiu_bank_slow.lib
 
-$(TOP_BANK_LEF): $(BANK_DIR)/hiu_bank.lef flow/top/bank_abstract.tcl
+$(TOP_BANK_LEF): $(BANK_DIR)/hiu_bank.lef $(BANK_DIR)/hiu_bank_shapes.lef flow/top/bank_abstract.tcl
 	@mkdir -p $(@D)
-	tclsh flow/top/bank_abstract.tcl $< $@
+	tclsh flow/top/bank_abstract.tcl $(BANK_DIR)/hiu_bank.lef $(BANK_DIR)/hiu_bank_shapes.lef $@
 
 # The bank's abstract and slow view by content, so that a bank run that
 # writes them unchanged starts no top run

@@ -1,5 +1,7 @@
 include = "signoff/hiu_top.limits.toml"
 design = "design.json"
+# The top's checks run several times longer than a bank's
+patience = 3
 
 [files]
 synth = "build/hiu_top/1_synth.v"
@@ -19,7 +21,8 @@ name = "fakeram_256x128"
 model = ["model/fakeram_256x128.sv"]
 
 # The bank's abstract as the top was routed to it: obstructions clipped to the
-# outline and opened over the M5 pins (flow/top/bank_abstract.tcl)
+# outline, with the bank's own M5 and M6 shapes along the pin edges
+# (flow/top/bank_abstract.tcl)
 [[macro]]
 name = "hiu_bank"
 lef = "build/hiu_top/hiu_bank.lef"
@@ -31,6 +34,12 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan chains are stitched after the first global placement"
+
+# Unread link bits
+[[allow]]
+what = "unread_input"
+names = ["link*_data[131]", "link*_data[132]", "link*_data[133]", "link*_data[134]"]
+reason = "bits 134 to 131 of a link record are seq[6:3]; only seq[2:0] picks the bank, and the crossbar forwards the record without kind and seq (doc/interface.rst), so the upper sequence bits are carried on the port and read by nothing"
 
 # Crossings between ring_clk and core_clk
 [[crossing]]

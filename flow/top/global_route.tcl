@@ -52,7 +52,11 @@ if {[info exists ::env(PNR_REPAIR_HOOK)]} {
     source $::env(PNR_REPAIR_HOOK)
 }
 repair_design
-repair_timing -setup -setup_margin 5
+# Sign-off's extraction at the slow corner (maximum RC) read the top's port
+# paths 33 ps worse than this estimate did, and moved the registers' mean
+# clock arrival, from which the port budgets count, 49 ps later (run 16), so
+# setup is repaired here to a margin of 50 ps.
+repair_timing -setup -setup_margin 50
 repair_timing -hold -hold_margin 5
 detailed_placement
 route_checked $::env(REPORT_DIR)/5_1_congestion_repair.rpt -end_incremental

@@ -23,7 +23,9 @@ add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.32 -pitch 10.8 -offs
 add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 25.0 -offset 5.0
 add_pdn_connect -grid core -layers {M1 M2}
-add_pdn_connect -grid core -layers {M2 M7}
+# The rail stacks' V6 cuts get the same wider pitch as the bank pins' arrays:
+# at pdngen's own 34 nm they broke the deck's 45 nm V6 spacing (run 16).
+add_pdn_connect -grid core -layers {M2 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 # Via arrays between M8 and M9 are spaced out, or their cuts break the deck's spacing.
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
