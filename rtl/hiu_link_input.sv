@@ -61,6 +61,16 @@ module hiu_link_input (
   assign push = link_valid && link_ready;
   assign write_entry = free_entry & {DEPTH{push}};
 
+  // The free entry's clock gate opens whenever the port is ready, whether a
+  // record arrives or not, so that its enable comes from registers alone.
+  // Without a record the entry takes whatever the port carries, and stays
+  // free: nothing reads a free entry but the lane in the cycle after it was
+  // freed, before the edge that writes it. With link_valid in the enable, the
+  // port's 45% budget and the gate's early clock left too little time for the
+  // enable (flat timing, run 17: -9.7 ps from link2_valid).
+  logic [DEPTH-1:0] load_entry;
+  assign load_entry = free_entry & {DEPTH{link_ready}};
+
   // Entries
   for (genvar e = 0; e < DEPTH; e++) begin : g_entry
     logic         entry_clock;
@@ -70,7 +80,7 @@ module hiu_link_input (
 
     hiu_clock_gate u_gate (
       .clk       (clk),
-      .enable    (write_entry[e]),
+      .enable    (load_entry[e]),
       .scan_en   (scan_en),
       .gated_clk (entry_clock)
     );
