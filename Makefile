@@ -27,10 +27,10 @@ ci-lock:
 	signoff lock
 
 ci-bank-function:
-	signoff run signoff/hiu_bank.toml --only lock,design,bench,mutants -j 6 --out $(SIGNOFF_OUT)/ci_bank_function
+	signoff run signoff/hiu_bank.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci_bank_function
 
 ci-top-function:
-	signoff run signoff/hiu_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/hiu_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci_top_function
 
 ci-synth: synth
 
@@ -47,3 +47,22 @@ ci-bank-early: $(BUILD)/hiu_bank/3_3_detail_place.def
 
 ci-top-early: $(BUILD)/hiu_top/1_synth.v
 	signoff run signoff/hiu_top.toml --early $< -j 4 --out $(SIGNOFF_OUT)/ci_top_early
+
+# Sign-off from a clean checkout
+# Both levels to GDS, the whole sign-off run of each (the bank first, since the
+# top's run reads the bank's), and the own checks on the final netlists and
+# layouts. Each sign-off run writes its figures to runs/signoff.csv.
+FINAL_CHECKS := SCAN_STAGE=final SCAN_BANK_NETLIST=$(BANK_DIR)/6_final.v SCAN_TOP_NETLIST=$(TOP_DIR)/6_final.v \
+    SLVT_BANK_DEF=$(BANK_DIR)/6_final.def SLVT_TOP_DEF=$(TOP_DIR)/6_final.def CHANNEL_TOP_DEF=$(TOP_DIR)/6_final.def
+
+.PHONY: signoff signoff-bank signoff-top final-checks
+signoff: signoff-bank signoff-top final-checks
+
+signoff-bank: bank-final
+	signoff run signoff/hiu_bank.toml -j $(THREADS) --record
+
+signoff-top: signoff-bank top-final
+	signoff run signoff/hiu_top.toml -j $(THREADS) --record
+
+final-checks: bank-final top-final
+	$(MAKE) own-checks $(FINAL_CHECKS)

@@ -50,9 +50,12 @@ endef
 
 # Scan shift
 # The netlists are variables, so that the final ones can be given, such as
-#   make scan-shift SCAN_BANK_NETLIST=build/hiu_bank/6_final.v SCAN_TOP_NETLIST=build/hiu_top/6_final.v
+#   make scan-shift SCAN_STAGE=final SCAN_BANK_NETLIST=build/hiu_bank/6_final.v SCAN_TOP_NETLIST=build/hiu_top/6_final.v
 # Bank b drives top scan ports 6b to 6b+5 and the top's own chains follow from 48.
-SCAN_DIR := $(CHECK_DIR)/scan
+# Each set of netlists has a folder of its own (SCAN_STAGE), so that a copy
+# made from one set never stands in for the other.
+SCAN_STAGE ?= placed
+SCAN_DIR := $(CHECK_DIR)/scan_$(SCAN_STAGE)
 SCAN_BANK_NETLIST ?= $(BANK_DIR)/3_3_detail_place.v
 SCAN_TOP_NETLIST ?= $(CHECK_DIR)/hiu_top_placed.v
 SCAN_BANK_CHAINS ?= $(BANK_DIR)/scan_chains.tsv
@@ -238,7 +241,7 @@ flat-timing-runs:
 	for mode in $(FLAT_MODES); do \
 	    log=$(FLAT_DIR)/$$mode.log; \
 	    $(call flat_run,$$mode,constraints/hiu_top_$$mode.sdc) > $$log 2>&1; status=$$?; \
-	    grep -h -E "^(pass|FAIL|annotation|flat_timing)" $$log; \
+	    grep -h -E "^(pass|FAIL|annotation|latency|skew|flat_timing)" $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q "^flat_timing: $$mode meets" $$log; then \
 	        grep -q "^flat_timing:" $$log || tail -n 20 $$log; failed=1; fi; \
 	done; \

@@ -164,6 +164,54 @@ foreach corner {slow fast} {
     }
 }
 
+# Insertion delay and skew across the hierarchy
+# The clock tree from each port to every register, the banks' included, as
+# the timer gives it at each corner: the earliest and latest arrival, and the
+# largest skew between two registers that a path joins. These are figures,
+# not judged against a limit of their own: what they cost is the flat slack
+# above. A report without a figure fails.
+foreach corner {slow fast} {
+    with_output_to_variable text {report_clock_latency -scenes $corner -digits 1}
+    # Per clock, the rising edge's block: earliest and latest latency, skew
+    set clocks 0
+    set clock ""
+    set edge ""
+    foreach line [split $text "\n"] {
+        if {[regexp {^Clock (\S+)} $line -> clock]} {
+            set edge ""
+            continue
+        }
+        if {[regexp {^(rise|fall) -> (rise|fall)} $line -> from to]} {
+            set edge "$from"
+            continue
+        }
+        if {$edge ne "rise" || $clock eq ""} continue
+        if {[regexp {^\s*(-?[0-9.]+)\s+(-?[0-9.]+) latency$} $line -> early late]} {
+            set latency($clock) [list $early $late]
+        } elseif {[regexp {^\s*(-?[0-9.]+) skew$} $line -> skew] && [info exists latency($clock)]} {
+            lassign $latency($clock) early late
+            puts [format "latency: %s %s %s insertion %.1f to %.1f ps, spread %.1f ps" $mode $corner $clock $early $late $skew]
+            incr clocks
+            unset latency($clock)
+        }
+    }
+    if {$clocks == 0} {
+        puts "FAIL report: no clock latency at the $corner corner in: $text"
+        incr failures
+    }
+    foreach kind {setup hold} {
+        with_output_to_variable text {report_clock_skew -$kind -scenes $corner -digits 1}
+        set lines [lsearch -all -inline -regexp [split $text "\n"] {[0-9]}]
+        if {![llength $lines]} {
+            puts "FAIL report: no $kind skew at the $corner corner in: $text"
+            incr failures
+        }
+        foreach line $lines {
+            puts "skew: $mode $corner $kind [string trim $line]"
+        }
+    }
+}
+
 if {$failures} {
     puts "flat_timing: $failures items fail in $mode"
     exit 1
