@@ -171,3 +171,56 @@ doc/images/hiu_top_routed.png: $(TOP_DIR)/6_final.def flow/top/routed_picture.tc
 	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEF_FILES)" DEF=$< IMAGE=$(abspath $@) \
 	    openroad -exit -no_init flow/top/routed_picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
+
+# Hand-off views
+# GDS, abstract, netlist, parasitics, a timing view of each corner and the
+# constraints of each mode, in build/handoff. Each view is written in a
+# session with its own corner alone, from constraints without driving cells.
+HANDOFF_DIR := $(BUILD)/handoff
+TOP_VIEW_SDC := $(TOP_DIR)/top_views.sdc
+HANDOFF_MODES := func shift
+
+$(TOP_VIEW_SDC): constraints/hiu_top_func.sdc
+	@mkdir -p $(@D)
+	@grep -v '^[[:space:]]*set_driving_cell' $< > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
+
+$(HANDOFF_DIR)/hiu_top_%.lib: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef $(TOP_VIEW_SDC) flow/top/timing_view.tcl $(BANK_DIR)/hiu_bank_%.lib
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@echo "hiu_top: $* timing view"
+	@DESIGN=hiu_top INPUT_DB=$< SPEF=$(TOP_DIR)/6_final.spef SDC=$(TOP_VIEW_SDC) VIEW_NAME=hiu_top_$* OUTPUT_LIB=$@ \
+	    LIB_FILES="$(strip $(call corner_lib_files,$(view_corner_$*)) $(BANK_DIR)/hiu_bank_$*.lib)" \
+	    $(PNR_RUN) flow/top/timing_view.tcl > $(TOP_DIR)/logs/top_view_$*.log 2>&1 \
+	    || { tail -n 30 $(TOP_DIR)/logs/top_view_$*.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/hiu_top_%.sdc: $(TOP_DIR)/6_final.odb $(TOP_DIR)/6_final.spef constraints/hiu_top_%.sdc flow/top/handoff_sdc.tcl
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@echo "hiu_top: $* constraints"
+	@DESIGN=hiu_top INPUT_DB=$< SPEF=$(TOP_DIR)/6_final.spef SDC=constraints/hiu_top_$*.sdc OUTPUT_SDC=$@ \
+	    LIB_FILES="$(TOP_LIB_FILES)" $(PNR_RUN) flow/top/handoff_sdc.tcl > $(TOP_DIR)/logs/handoff_$*_sdc.log 2>&1 \
+	    || { tail -n 30 $(TOP_DIR)/logs/handoff_$*_sdc.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/hiu_top.lef: $(TOP_DIR)/6_final.odb flow/top/abstract.tcl
+	@mkdir -p $(@D) $(TOP_DIR)/logs
+	@echo "hiu_top: abstract"
+	@INPUT_DB=$< OUTPUT_LEF=$@ $(PNR_RUN) flow/top/abstract.tcl > $(TOP_DIR)/logs/handoff_lef.log 2>&1 \
+	    || { tail -n 30 $(TOP_DIR)/logs/handoff_lef.log; rm -f $@; exit 1; }
+
+$(HANDOFF_DIR)/hiu_top.gds: $(TOP_DIR)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/hiu_top.v: $(TOP_DIR)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(HANDOFF_DIR)/hiu_top.spef: $(TOP_DIR)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+HANDOFF_VIEWS := $(addprefix $(HANDOFF_DIR)/hiu_top,.gds .lef .v .spef) \
+    $(foreach corner,slow fast typical,$(HANDOFF_DIR)/hiu_top_$(corner).lib) \
+    $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/hiu_top_$(mode).sdc)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
