@@ -168,11 +168,11 @@ bank-routed-picture: doc/images/hiu_bank_routed.png
 # The picture is generated: make bank-picture writes it from the placed DEF.
 doc/images/hiu_bank_placed.png: $(BANK_DIR)/3_3_detail_place.def flow/common/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) openroad -exit -no_init flow/common/picture.tcl \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.2 openroad -exit -no_init flow/common/picture.tcl \
 	    > $(BANK_LOGS)/picture.log 2>&1 || { tail -n 20 $(BANK_LOGS)/picture.log; exit 1; }
 
 # The picture is generated: make bank-routed-picture writes it from the final DEF.
 doc/images/hiu_bank_routed.png: $(BANK_DIR)/6_final.def flow/common/routed_picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) openroad -exit -no_init flow/common/routed_picture.tcl \
+	QT_QPA_PLATFORM=offscreen DEF=$< IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.2 openroad -exit -no_init flow/common/routed_picture.tcl \
 	    > $(BANK_LOGS)/routed_picture.log 2>&1 || { tail -n 20 $(BANK_LOGS)/routed_picture.log; exit 1; }

@@ -95,10 +95,10 @@ top-place: $(TOP_DIR)/3_3_detail_place.odb
 top-picture: doc/images/hiu_top_placed.png
 
 # The picture is generated: make top-picture writes it from the placed DEF.
-doc/images/hiu_top_placed.png: $(TOP_DIR)/3_3_detail_place.def flow/top/picture.tcl
+doc/images/hiu_top_placed.png: $(TOP_DIR)/3_3_detail_place.def flow/common/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEF_FILES)" DEF=$< IMAGE=$(abspath $@) \
-	    openroad -exit -no_init flow/top/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEF_FILES)" DEF=$< IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.4 \
+	    openroad -exit -no_init flow/common/picture.tcl > $(TOP_DIR)/logs/picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/logs/picture.log; exit 1; }
 
 # From the clock tree on, the top is timed at the slow and the fast corner,
@@ -166,10 +166,10 @@ top-final: $(TOP_DIR)/6_final.gds $(TOP_DIR)/6_final.v
 top-routed-picture: doc/images/hiu_top_routed.png
 
 # The picture is generated: make top-routed-picture writes it from the final DEF.
-doc/images/hiu_top_routed.png: $(TOP_DIR)/6_final.def flow/top/routed_picture.tcl
+doc/images/hiu_top_routed.png: $(TOP_DIR)/6_final.def flow/common/routed_picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEF_FILES)" DEF=$< IMAGE=$(abspath $@) \
-	    openroad -exit -no_init flow/top/routed_picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 \
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(TOP_LEF_FILES)" DEF=$< IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.4 \
+	    openroad -exit -no_init flow/common/routed_picture.tcl > $(TOP_DIR)/logs/routed_picture.log 2>&1 \
 	    || { tail -n 20 $(TOP_DIR)/logs/routed_picture.log; exit 1; }
 
 # Hand-off views

@@ -5,7 +5,8 @@ foreach lef $::env(LEF_FILES) {
 }
 read_def $::env(DEF)
 
-save_image -resolution 0.2 \
+# Micrometres a pixel: 0.4 keeps the top about 1,500 pixels wide.
+save_image -resolution $::env(IMAGE_RESOLUTION) \
     -display_option {Nets/Power false} \
     -display_option {Nets/Ground false} \
     -display_option {{Heat Maps/Placement Density} true} \
