@@ -1618,6 +1618,7 @@ module hiu_tb;
                                       REGION_SLOTS * 40 + 10);
         layout_map[b][41] = map_entry(1'b1, key_of(region_source[41], region_subbox[41]), REGION_SLOTS * 40 + 10,
                                       REGION_SLOTS * 41 + 10);
+        layout_map[b][48] = map_entry(1'b1, key_of(region_source[48], region_subbox[48]), SLOTS - 12, 'h7ff);
       end
       program_maps();
 
@@ -1682,6 +1683,23 @@ module hiu_tb;
       auto_free = 1'b1;
       send_step(42, 17, 2, 9);
       drain();
+
+      // Region 48 holds the top 12 slots with limit 2047, which acts as 1024. A 13th record for
+      // bank 5 then meets the slot limit instead of wrapping to slot 0.
+      previous = release_total[48];
+      for (int seq = 0; seq < 96; seq++)
+        void'(send(seq % PORTS, region_record(48, seq)));
+      wait_links_empty();
+      wait_cycles(30);
+      void'(send(2, region_record(48, 101)));
+      wait_links_empty();
+      wait_cycles(30);
+      void'(send(0, region_count(48, 96)));
+      wait_release(48, previous, 200, seen);
+      if (!seen)
+        fail("region 48 below a limit above 1024 never released");
+      drain();
+      check_errors("slot limit above 1024");
 
       // Share 12 in every bank and 13 records for bank 3 before the count: never released
       previous = release_total[43];
