@@ -86,7 +86,11 @@ $(BANK_DIR)/3_2_scan_stitch.odb: $(BANK_DIR)/3_1_global_place.odb $(BANK_DIR)/di
 $(BANK_DIR)/3_3_detail_place.odb: $(BANK_DIR)/3_2_scan_stitch.odb $(BANK_DIR)/digest/detail_place
 	$(call run_stage,bank,detail_place,INPUT_DB=$< OUTPUT_DEF=$(BANK_DIR)/3_3_detail_place.def OUTPUT_NETLIST=$(BANK_DIR)/3_3_detail_place.v)
 
+# Files that a stage writes beside its database. The empty recipe makes make
+# look at their dates again once the stage has run, so that the GDS and the
+# copies behind them follow.
 $(BANK_DIR)/3_3_detail_place.def $(BANK_DIR)/3_3_detail_place.v: $(BANK_DIR)/3_3_detail_place.odb
+	@:
 
 # Stages behind the clock tree open both corners
 BANK_TREE_STAGES := clock_tree tree_repair global_route detail_route fill final
@@ -120,6 +124,7 @@ $(BANK_DIR)/6_final.odb: $(BANK_DIR)/5_3_fill.odb $(BANK_DIR)/digest/final
 	    OUTPUT_NETLIST=$(BANK_DIR)/6_final.v OUTPUT_SPEF=$(BANK_DIR)/6_final.spef)
 
 $(BANK_DIR)/6_final.def $(BANK_DIR)/6_final.v $(BANK_DIR)/6_final.spef: $(BANK_DIR)/6_final.odb
+	@:
 
 # GDS
 # The cells' own layouts replace their LEF views; the SRAM has no layout and

@@ -87,6 +87,7 @@ $(TOP_DIR)/3_3_detail_place.odb: $(TOP_DIR)/3_2_scan_stitch.odb $(TOP_DIR)/diges
 	$(call run_stage,top,detail_place,INPUT_DB=$< LIB_FILES="$(TOP_LIB_FILES)" OUTPUT_DEF=$(TOP_DIR)/3_3_detail_place.def)
 
 $(TOP_DIR)/3_3_detail_place.def: $(TOP_DIR)/3_3_detail_place.odb
+	@:
 
 .PHONY: top-place
 top-place: $(TOP_DIR)/3_3_detail_place.odb
@@ -148,6 +149,7 @@ $(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_fill.odb $(TOP_DIR)/digest/final
 	    OUTPUT_NETLIST=$(TOP_DIR)/6_final.v OUTPUT_SPEF=$(TOP_DIR)/6_final.spef)
 
 $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(TOP_DIR)/6_final.spef: $(TOP_DIR)/6_final.odb
+	@:
 
 # GDS with the banks' own layouts in place of their abstracts
 TOP_GDS_FILES = $(foreach vt,$(ASAP7_VTS),$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
