@@ -15,7 +15,7 @@ all:
 
 # Continuous integration: each step is a target ci-NAME, run by scripts/ci_steps.sh.
 # Steps joined by commas run side by side.
-CI_STEPS := lock,synth bank-function,top-function,bank-layout own-checks bank-check bank-equiv bank-early,top-early
+CI_STEPS := lock,synth bank-function,top-function,top-coverage,bank-layout own-checks bank-check bank-equiv bank-early,top-early
 SIGNOFF_OUT := $(BUILD)/signoff
 comma := ,
 
@@ -30,7 +30,11 @@ ci-bank-function:
 	signoff run signoff/hiu_bank.toml --only lock,design,bench,coverage,mutants -j 6 --out $(SIGNOFF_OUT)/ci_bank_function
 
 ci-top-function:
-	signoff run signoff/hiu_top.toml --only lock,design,bench,coverage,mutants -j 8 --out $(SIGNOFF_OUT)/ci_top_function
+	signoff run signoff/hiu_top.toml --only lock,design,bench,mutants -j 8 --out $(SIGNOFF_OUT)/ci_top_function
+
+# Coverage runs beside the top's mutants, which are the longest step.
+ci-top-coverage:
+	signoff run signoff/hiu_top.toml --only coverage -j 2 --out $(SIGNOFF_OUT)/ci_top_coverage
 
 ci-synth: synth
 
