@@ -101,10 +101,13 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside -max [expr {0.40 * $ring_period}] [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 # Each reset is asserted asynchronously and released through its two-flop
-# synchronizer. Its release keeps the recovery check against its own clock,
-# from the port budget above; a set_max_delay -ignore_clock_latency would count
-# the budget from the registers' mean clock arrival but the synchronizer's
-# clock from zero, which charges the whole clock latency to the wire (run 16).
+# synchronizer, so it is bounded by one period of its clock from the port
+# budget above. The bound keeps the clock latency at both ends: with
+# -ignore_clock_latency it counted the budget from the registers' mean clock
+# arrival but the synchronizer's clock from zero, which charged the whole
+# latency to the wire (run 16).
+set_max_delay $core_period -from [get_ports core_rst_n]
+set_max_delay $ring_period -from [get_ports ring_rst_n]
 # Removal is not checked on the asynchronous core reset. Proof: its two
 # synchronizer stages are the only loads of core_rst_n; at a release too
 # close to the clock stage1 may go either way, while stage2 loads stage1's

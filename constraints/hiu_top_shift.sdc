@@ -75,8 +75,10 @@ set_input_delay {*}$core_outside -min 0 [get_ports core_rst_n]
 set_input_delay {*}$ring_outside -max $port_delay [get_ports ring_rst_n]
 set_input_delay {*}$ring_outside -min 0 [get_ports ring_rst_n]
 # Each reset is asserted asynchronously and released through its two-flop
-# synchronizer; its release keeps the recovery check against its own clock,
-# from the port budget above, as in the functional mode.
+# synchronizer, so it is bounded by one shift period, with the clock latency
+# at both ends as in the functional mode.
+set_max_delay $shift_period -from [get_ports core_rst_n]
+set_max_delay $shift_period -from [get_ports ring_rst_n]
 # Removal is not checked on the asynchronous core reset. Proof: its two
 # synchronizer stages are the only loads of core_rst_n; at a release too
 # close to the clock stage1 may go either way, while stage2 loads stage1's
