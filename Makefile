@@ -14,12 +14,14 @@ include tools/tools.mk
 all:
 
 # Continuous integration: each step is a target ci-NAME, run by scripts/ci_steps.sh.
-# Steps joined by commas run side by side.
-CI_STEPS := lock,synth bank-function,top-function,top-coverage,bank-layout own-checks bank-check bank-equiv bank-early,top-early
+# Steps joined by commas run side by side, steps joined by + one after another.
+# The bank's layout and the checks behind it run beside the top's mutants,
+# the longest step.
+CI_STEPS := lock,synth bank-function,top-function,top-coverage,bank-layout+own-checks+bank-check+bank-equiv+bank-early+top-early
 SIGNOFF_OUT := $(BUILD)/signoff
 comma := ,
 
-.PHONY: ci $(addprefix ci-,$(subst $(comma), ,$(CI_STEPS)))
+.PHONY: ci $(addprefix ci-,$(subst +, ,$(subst $(comma), ,$(CI_STEPS))))
 ci:
 	@BUILD=$(BUILD) scripts/ci_steps.sh $(CI_STEPS)
 

@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Runs CI steps, each a make target ci-NAME with its own log. Steps joined by
-# commas run side by side; the groups run one after another.
+# commas run side by side, steps joined by + one after another in one slot,
+# and the groups one after another.
 set -u
 build=${BUILD:-build}
 mkdir -p "$build/ci"
@@ -8,21 +9,33 @@ passed=0
 failed=0
 failed_steps=()
 
+run_step() {
+    local step=$1
+    date +%s > "$build/ci/$step.start"
+    make --no-print-directory "ci-$step" > "$build/ci/$step.log" 2>&1
+    echo $? > "$build/ci/$step.status"
+    date +%s > "$build/ci/$step.end"
+}
+
 for group in "$@"; do
-    IFS=, read -r -a steps <<< "$group"
-    declare -A pids=()
-    declare -A starts=()
-    for step in "${steps[@]}"; do
-        starts[$step]=$(date +%s)
-        rm -f "$build/ci/$step.end"
-        ( make --no-print-directory "ci-$step" > "$build/ci/$step.log" 2>&1
-          status=$?
-          date +%s > "$build/ci/$step.end"
-          exit $status ) &
-        pids[$step]=$!
+    IFS=, read -r -a slots <<< "$group"
+    pids=()
+    order=()
+    for slot in "${slots[@]}"; do
+        IFS=+ read -r -a chain <<< "$slot"
+        for step in "${chain[@]}"; do
+            rm -f "$build/ci/$step.start" "$build/ci/$step.end" "$build/ci/$step.status"
+            order+=("$step")
+        done
+        ( for step in "${chain[@]}"; do run_step "$step"; done ) &
+        pids+=($!)
     done
-    for step in "${steps[@]}"; do
-        if wait "${pids[$step]}"; then
+    for pid in "${pids[@]}"; do
+        wait "$pid"
+    done
+    for step in "${order[@]}"; do
+        status=$(cat "$build/ci/$step.status" 2>/dev/null || echo 1)
+        if [ "$status" = 0 ]; then
             result=PASS
             passed=$((passed + 1))
         else
@@ -30,12 +43,15 @@ for group in "$@"; do
             failed=$((failed + 1))
             failed_steps+=("$step")
         fi
-        printf '%-5s %-20s %5d s\n' "$result" "$step" $(( $(cat "$build/ci/$step.end") - ${starts[$step]} ))
+        seconds=0
+        if [ -f "$build/ci/$step.end" ] && [ -f "$build/ci/$step.start" ]; then
+            seconds=$(( $(cat "$build/ci/$step.end") - $(cat "$build/ci/$step.start") ))
+        fi
+        printf '%-5s %-20s %5d s\n' "$result" "$step" "$seconds"
         if [ "$result" = FAIL ]; then
-            tail -n 25 "$build/ci/$step.log" | sed 's/^/      /'
+            tail -n 25 "$build/ci/$step.log" 2>/dev/null | sed 's/^/      /'
         fi
     done
-    unset pids starts
 done
 
 if [ "$failed" -gt 0 ]; then
