@@ -67,4 +67,24 @@ The hand-off for each stepping is the GDS, the LEF abstract, a Liberty timing
 view for each corner, the final netlist, the SPEF and the SDC of each mode, all
 built by ``make`` from a clean checkout. Timing views of a partition are
 written with one corner loaded and from constraints without driving cells, so
-they hold no clock driver delay. The README lists which of these exist yet.
+they hold no clock driver delay. ``make handoff`` writes them into
+``build/handoff``:
+
+=========================== ================================================
+file                        content
+=========================== ================================================
+``hiu_top.gds``             the top with the banks' own layouts merged
+``hiu_top.lef``             abstract: every used layer blocked, pins open
+``hiu_top.v``               final netlist, banks as ``hiu_bank`` instances
+``hiu_top.spef``            the top's extracted parasitics
+``hiu_top_slow.lib``        timing view at SS, 0.63 V, 100 C
+``hiu_top_fast.lib``        timing view at FF
+``hiu_top_typical.lib``     timing view at TT
+``hiu_top_func.sdc``        functional constraints as timed on the layout
+``hiu_top_shift.sdc``       scan shift constraints as timed on the layout
+=========================== ================================================
+
+The SDC files give every port budget against an explicit reference register
+(``-reference_pin``), so they read without the sign-off command's helpers.
+The bank's own views (``build/hiu_bank/hiu_bank.lef`` and one Liberty file per
+corner) come from ``make bank-final``.

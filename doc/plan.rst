@@ -427,6 +427,45 @@ banks' pins and the top's cells, because the drops of the two levels add. Each
 SRAM is counted at 2.5 mW, so the SRAM pairs alone draw about 1.2 W/mm2 and the
 top's mesh is sized for that density over the banks.
 
+=========== ======================================== =========================
+layer       top grid                                 reason
+=========== ======================================== =========================
+M1, M2      rails on every row                       cells
+M7          0.544 um straps, one pair every 5.18 um  the banks' M6 pins
+M8          2 um straps, one pair every 12.5 um      carries M7 to the bumps
+M9          2 um straps, one pair every 12.5 um      bump pads (16 um)
+=========== ======================================== =========================
+
+The M7 pitch is a thirtieth of the 155.4 um column pitch, so every bank sees
+the same straps, and a VDD and a VSS strap lie 0.43 um either side of each
+bank's centre line. The drop analysis feeds a bank's current into its M6 pins
+along that line, and at a 10.8 um pitch the way along the 0.288 um pins to
+the nearest strap held half the grid's loss (run 18).
+
+RTL freeze
+----------
+
+The RTL is frozen at commit ``2360b81``, after the first full pass of both
+levels to GDS (runs 15 to 19). The last change before it came from flat
+timing: the link buffers' clock gates no longer take ``link*_valid`` into
+their enables. Later RTL changes need a reason from a report, a review or a
+failing test.
+
+The outlines at the freeze follow from 56% utilization of the bank:
+
+========= ===================== ===================== ====================================================
+level     die                   core                  cells and macros
+========= ===================== ===================== ====================================================
+hiu_bank  149.4 x 118.8 um,     149.31 x 118.8 um,    4 SRAMs 5,618 um2, standard cells and taps 4,334 um2
+          17,749 um2            17,738 um2            (9,952 um2, 56% of the core, run 7)
+hiu_top   627.6 x 330.48 um,    627.53 x 330.48 um,   8 banks 141,990 um2, standard cells and taps
+          207,409 um2           207,387 um2           12,279 um2 (154,269 um2, 74% of the core, run 19)
+========= ===================== ===================== ====================================================
+
+The top's figure is not a utilization target: its outline follows from the
+banks, the 6 um channels and the 80 um spine, whose height the spine's
+east-west wiring sets.
+
 Speed grades
 ------------
 

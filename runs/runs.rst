@@ -8,7 +8,9 @@ ideal clocks, with hold not judged and the global placer's final overflow.
 Routed runs are timed on extracted parasitics behind the clock tree, hold at
 the worse of the slow and the fast corner, with the global router's overflow
 and the detailed router's violation count; a sign-off run gives the sign-off
-command's own figures.
+command's own figures. From the top's run 14 on, the flow's hold figure is
+timed with ``scan_en`` freed, which no sign-off mode does, so it runs
+negative where sign-off's does not.
 
 === ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
 run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold   overflow   DRC   area                        record
@@ -29,6 +31,12 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 14  a31c785      top     76    final, GDS            +37.8     0         -27.8  0          0     627.6 x 330.48 um, 75%      :doc:`r07_top_route`
 15  88c95b7      bank    76    sign-off (PASS)       +97.9     0         +5.7   0          0     149.4 x 118.8 um, 56.1%     :doc:`r09_bank_signoff_pass`
 16  a31c785      top     76    sign-off (partial)    -85.0     -0.178    +6.9   0          73,319 627.6 x 330.48 um, 75%     :doc:`r08_top_signoff`
+17  534d8b4      top     76    final, GDS            +120.5    0         -32.3  0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
+18  2360b81      top     76    final, GDS            +82.2     0         -25.3  0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
+18  2360b81      top     76    sign-off (partial)    +84.5     0         +7.3   0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
+19  cd0a026      top     76    final, GDS            +62.9     0         -31.6  0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
+19  cd0a026      top     76    sign-off              +112.0    0         -4.9   0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
+20  5c7d6d8      top     76    final, GDS (= run 19) +62.9     0         -31.6  0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
 
 .. toctree::
@@ -43,3 +51,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r09_bank_signoff_pass
    r07_top_route
    r08_top_signoff
+   r10_top_signoff_fixes
