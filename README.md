@@ -50,17 +50,14 @@ Open:
 - the rest of run 19's whole run (clock, constraint, exception, routing,
   grid, macro, power, level and record checks), which had not reported when
   this README was written;
-
 - the 1.0 GHz timing ECO (B0).
 
 Known weaknesses, found by the runs and by reasoning:
 
-- The banks' registers are clocked about 100 ps ahead of the top's (flat
-  timing, 484 to 614 ps of insertion at SS), because the top's tree is
-  balanced to the bank clock pins and the top's own registers sit behind
-  clock gates. Flat timing still meets setup (+66.3 ps), but the port
-  budgets, which count from the mean clock arrival, differ by that much
-  between the flat and the top's own view.
+- The port budgets count from the registers' mean clock arrival, which
+  differs between the views: flat timing, which counts the banks' registers
+  too, put it at 511 ps at SS (run 19), the top's own sign-off view at
+  623 ps (run 18). The link inputs' hold is shortest in the flat view.
 - Three mutants survive and are argued unreachable from the top: a lost
   reset on a bank's counter clear and an extra clear in the first cycle
   after reset are masked because every bank reset lasts at least two edges,
