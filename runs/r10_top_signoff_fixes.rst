@@ -133,3 +133,17 @@ Flat timing on run 19 met setup (+66.3 ps) and missed hold on the same four
 link inputs (-7.5 ps at FF, -6.5 ps at SS); the scan shift passed on the
 final netlists of both levels, and ``make slvt-share`` and
 ``make channel-width`` passed on the final DEF (0% SLVT, 6.44 um).
+
+The drop on run 19's grid was read in a run of its own
+(``--only power,ir``): the power check passed (198.1 mW), and the drop
+passed on both rails, VDD 1.26% and VSS 1.43% against 2.25% (2.42% and
+2.74% on run 18's grid). Its only failure was the pending row that no longer
+had anything under it::
+
+    PASS  power        4 of 4 items passed, 1634 s
+    FAIL  ir           2 of 3 items passed, 2864 s
+            fail pending/drop/*: nothing fails under the pending row hiu_top:ir:drop/*: remove the row
+
+The whole run on run 19 had not reported the clock, constraint, exception,
+routing, macro, level and record checks when this record was written; the
+same constraint checks on run 20's constraints were still running too.

@@ -34,8 +34,9 @@ constraints of both modes, synthesis, scan, clock trees, routing and GDS of
 both levels, the bank's abstract and timing views, the top's hand-off views
 (`make handoff`), and the project's own checks on the final layouts: the
 scan shift through all 60 chains, the four-state reset check, the SLVT share
-and the channel widths pass. In the top's run 19 the function, logic, LVS
-and DRC checks pass, with the fixes for every miss of run 16.
+and the channel widths pass. In the top's run 19 the function, logic, LVS,
+DRC, grid, power and IR-drop checks pass, with the fixes for every miss of
+runs 16 and 18.
 
 Open:
 
@@ -43,13 +44,9 @@ Open:
   up to 4.9 ps at FF (5 endpoints) and flat timing by 7.5 ps, on the same
   paths (run 19); the fix is a hold ECO on the routed top or a wider hold
   margin on the inputs;
-- the top's static IR drop: run 18 read 2.74% against 2.25%, and run 19's
-  grid (M7 straps every 5.18 um beside each bank's centre line, a denser M8
-  and M9 mesh) had not been read when this README was written, since run 19's
-  power and drop analysis was still running;
-- the rest of run 19's whole run (clock, constraint, exception, routing,
-  grid, macro, power, level and record checks), which had not reported when
-  this README was written;
+- the rest of run 19's whole run (the clock, constraint, exception,
+  routing, macro, level and record checks), which had not reported when this
+  README was written;
 - the 1.0 GHz timing ECO (B0).
 
 Known weaknesses, found by the runs and by reasoning:
@@ -93,7 +90,7 @@ README. The sign-off command's own excerpts are in the run records.
 | channels between partitions | at most 8 um | 6.44 um widest | `make channel-width` on run 19 |
 | SLVT share | at most 32% of cells | 0% in both levels | `make slvt-share` on run 19 |
 | routing layers | banks M6, top M7 | as required, no router violation | runs 7, 19 |
-| static IR drop | 0.75% in the bank, 2.25% at the top | bank 0.17%; top 2.74% on run 18's grid, run 19's not yet read | runs 15, 19 |
+| static IR drop | 0.75% in the bank, 2.25% at the top | bank 0.17%; top VDD 1.26%, VSS 1.43% (2.74% on run 18's grid) | runs 15, 19 |
 | scan | one clock a chain, at most 1,400 flip-flops | bank 979 to 1,215, top 796 to 1,133; shift simulation passes on all 60 chains of the final netlists | `make scan-shift`, run 19 |
 | flat timing | setup and hold met across the hierarchy | setup +66.3 ps, hold -7.5 ps at FF on four link inputs | `make flat-timing`, run 19 |
 | equivalence | final netlists equal to the RTL | proved at both levels | runs 15, 19 |
