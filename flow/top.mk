@@ -111,6 +111,7 @@ $(TOP_DIR)/digest/bank_fast: $(BANK_DIR)/hiu_bank_fast.lib FORCE
 	$(write_digest)
 
 $(addprefix $(TOP_DIR)/digest/,clock_tree global_route detail_route fill final): flow/top/open_corners.tcl
+$(TOP_DIR)/digest/hold_eco: $(PNR_REPAIR_HOOK)
 
 # Bump pads on the M9 mesh
 $(TOP_DIR)/4_1_bumps.odb: $(TOP_DIR)/3_3_detail_place.odb $(TOP_DIR)/digest/bumps
@@ -139,12 +140,19 @@ $(TOP_DIR)/5_2_detail_route.odb: $(TOP_DIR)/5_1_global_route.odb $(TOP_DIR)/dige
 top-global-route: $(TOP_DIR)/5_1_global_route.odb
 top-route: $(TOP_DIR)/5_2_detail_route.odb
 
+# Hold ECO on the extracted routed layout
+$(TOP_DIR)/5_3_hold_eco.odb: $(TOP_DIR)/5_2_detail_route.odb $(TOP_DIR)/digest/hold_eco $(TOP_DIR)/digest/bank_fast
+	$(call run_stage,top,hold_eco,INPUT_DB=$< $(top_corners))
+
+.PHONY: top-hold-eco
+top-hold-eco: $(TOP_DIR)/5_3_hold_eco.odb
+
 # Filler cells
-$(TOP_DIR)/5_3_fill.odb: $(TOP_DIR)/5_2_detail_route.odb $(TOP_DIR)/digest/fill
+$(TOP_DIR)/5_4_fill.odb: $(TOP_DIR)/5_3_hold_eco.odb $(TOP_DIR)/digest/fill
 	$(call run_stage,top,fill,INPUT_DB=$< $(top_corners))
 
 # Final database, DEF, netlist and parasitics
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_3_fill.odb $(TOP_DIR)/digest/final
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_fill.odb $(TOP_DIR)/digest/final
 	$(call run_stage,top,final,INPUT_DB=$< $(top_corners) OUTPUT_DEF=$(TOP_DIR)/6_final.def \
 	    OUTPUT_NETLIST=$(TOP_DIR)/6_final.v OUTPUT_SPEF=$(TOP_DIR)/6_final.spef)
 
