@@ -10,6 +10,9 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $::env(OUTPUT_NETLIST)
 set_propagated_clock [all_clocks]
 extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
 write_spef $::env(OUTPUT_SPEF)
+# The timer sees the extracted wires only once they are read back.
+read_spef -corner slow $::env(OUTPUT_SPEF)
+read_spef -corner fast $::env(OUTPUT_SPEF)
 report_worst_slack -max
 report_tns
 report_worst_slack -min
