@@ -9,8 +9,10 @@ Routed runs are timed on extracted parasitics behind the clock tree, hold at
 the worse of the slow and the fast corner, with the global router's overflow
 and the detailed router's violation count; a sign-off run gives the sign-off
 command's own figures. From the top's run 14 on, the flow's hold figure is
-timed with ``scan_en`` freed, which no sign-off mode does, so it runs
-negative where sign-off's does not.
+timed with ``scan_en`` freed, which no sign-off mode does. The top's final
+stage of runs 14 to 20 timed its report before reading its extraction back,
+so those rows' slack and hold figures were timed without wires; from run 21
+on they come from the extraction.
 
 === ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
 run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold   overflow   DRC   area                        record
@@ -37,6 +39,9 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 19  cd0a026      top     76    final, GDS            +62.9     0         -31.6  0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
 19  cd0a026      top     76    sign-off              +112.0    0         -4.9   0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
 20  5c7d6d8      top     76    final, GDS (= run 19) +62.9     0         -31.6  0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
+21  2ad296d      top     76    hold ECO, GDS         +67.2     0         +11.1  0          0     627.6 x 330.48 um, 74%     :doc:`r11_top_hold_eco`
+21  d4ce61e      top     76    sign-off (levels)     +78.4     0         +10.8  0          0     627.6 x 330.48 um, 74%     :doc:`r11_top_hold_eco`
+21  d4ce61e      bank    76    sign-off (PASS)       +97.9     0         +5.7   0          0     149.4 x 118.8 um, 56.1%    :doc:`r11_top_hold_eco`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
 
 .. toctree::
@@ -52,3 +57,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r07_top_route
    r08_top_signoff
    r10_top_signoff_fixes
+   r11_top_hold_eco

@@ -15,3 +15,19 @@ hiu_bank,setup_slack_ns,0.097935
 hiu_bank,synth_cells,18430
 hiu_bank,timed_endpoints,33877
 hiu_bank,wire_length_um,274605
+hiu_top,bench_read_latency_cycles,4
+hiu_top,bench_records_per_cycle,6
+hiu_top,bench_release_latency_cycles,8
+hiu_top,cell_area_um2,12301.3
+hiu_top,core_area_um2,207387
+hiu_top,die_area_um2,207409
+hiu_top,excepted_endpoints,27332
+hiu_top,exceptions,17
+hiu_top,hold_slack_ns,0.010761
+hiu_top,max_delays_ns,15.0416
+hiu_top,period_ns,1.0416
+hiu_top,power_mw,14.0129
+hiu_top,setup_slack_ns,0.078364
+hiu_top,synth_cells,45328
+hiu_top,timed_endpoints,73004
+hiu_top,wire_length_um,1.17183e+06
