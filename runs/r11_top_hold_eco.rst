@@ -134,9 +134,16 @@ checks were run again on the same build (``--only power,ir,levels -j 3``,
 
 The block draws 198.2 mW, and the worst static drop is 1.26% on VDD and
 1.43% on VSS, against 2.25%: the same as run 19 on the same grid. The
-figures that the first whole run wrote to ``runs/signoff.csv`` hold its
-power of 14.0 mW, which leaves out the banks.
+first whole run's figures had held its power of 14.0 mW, which left out the
+banks.
 
 A second whole run of the top on the same build, with the bank's run beside
-it, was started after the bank's run and had not reported when this record
-was written.
+it (``signoff run signoff/hiu_top.toml -j 12 --record``, 2 h 51 min), gives
+the top's SIGNOFF PASS, with the same timing figures and 198.2 mW::
+
+    PASS  routing      5 of 5 items passed, 10230 s
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        3 of 3 items passed, 0 s
+    SIGNOFF PASS hiu_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+``runs/signoff.csv`` holds this run's figures.

@@ -42,6 +42,7 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 21  2ad296d      top     76    hold ECO, GDS         +67.2     0         +11.1  0          0     627.6 x 330.48 um, 74%     :doc:`r11_top_hold_eco`
 21  d4ce61e      top     76    sign-off (levels)     +78.4     0         +10.8  0          0     627.6 x 330.48 um, 74%     :doc:`r11_top_hold_eco`
 21  d4ce61e      bank    76    sign-off (PASS)       +97.9     0         +5.7   0          0     149.4 x 118.8 um, 56.1%    :doc:`r11_top_hold_eco`
+21  d4ce61e      top     76    sign-off (PASS)       +78.4     0         +10.8  0          0     627.6 x 330.48 um, 74%     :doc:`r11_top_hold_eco`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
 
 .. toctree::

@@ -26,7 +26,7 @@ hiu_top,exceptions,17
 hiu_top,hold_slack_ns,0.010761
 hiu_top,max_delays_ns,15.0416
 hiu_top,period_ns,1.0416
-hiu_top,power_mw,14.0129
+hiu_top,power_mw,198.222
 hiu_top,setup_slack_ns,0.078364
 hiu_top,synth_cells,45328
 hiu_top,timed_endpoints,73004
