@@ -32,3 +32,8 @@ name = "*"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.010, 0.030]
+
+# Outline at RTL freeze: 149.4 x 118.8 um, from 56% utilization
+[[goal]]
+figure = "die_area_um2"
+max = 17749

@@ -92,3 +92,8 @@ max = 12
 [[goal]]
 figure = "bench_max_read_latency_cycles"
 max = 4
+
+# Outline at RTL freeze: 627.6 x 330.48 um, from the banks, 6 um channels and the 80 um spine
+[[goal]]
+figure = "die_area_um2"
+max = 207410
