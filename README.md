@@ -27,9 +27,11 @@ PASS (run 15, and again on run 21's build), and so does the top `hiu_top`
 the top on that build had failed only `levels`, because the bank's own run
 had not yet been made there; see the run record. The RTL is
 frozen at commit `2360b81` (see [doc/plan.rst](doc/plan.rst), RTL freeze,
-for the outlines). The only row left in
-[signoff/pending](signoff/pending) is `size_limit`: the locked cell limits
-are twice the planned sizes.
+for the outlines). No row is left in
+[signoff/pending](signoff/pending). The locked cell counts are ceilings
+against runaway growth, at twice each level's first estimate; the size
+targets are the plan's size table, whose top estimate is corrected there
+for the link buffers and the release unit (see the size rows below).
 
 Closed: the specification and interface, the protocol and crossbar models,
 the RTL at REGIONS = 76, the self-checking testbench (every run passes, the
