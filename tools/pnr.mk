@@ -4,3 +4,4 @@
 export PNR_REPAIR_HOOK := $(abspath tools/pnr_repair.tcl)
 export PNR_TREE_HOOK := $(abspath tools/pnr_tree.tcl)
 export PNR_ROUTE_HOOK := $(abspath tools/pnr_route.tcl)
+export PNR_ECO_HOOK := $(abspath tools/pnr_eco.tcl)

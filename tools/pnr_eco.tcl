@@ -1,0 +1,7 @@
+# laypnr's settings for the timing ECO rounds on routed databases
+
+# Setup repair by sizing, buffering and threshold swaps only. The last gasp
+# may change the clock tree, and rebuilt logic or copied registers would break
+# the frozen logic and tree.
+set ::eco_setup_options {-sequence {size buffer unbuffer vt_swap} -skip_last_gasp -skip_remap -copy_registers off}
+set ::eco_hold_options {-skip_last_gasp -copy_registers off}
