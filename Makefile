@@ -7,6 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/b0.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
 
