@@ -3,7 +3,7 @@
 CHECK_DIR := $(BUILD)/checks
 
 .PHONY: own-checks
-own-checks: placed-checks flat-timing
+own-checks: placed-checks flat-timing utilization
 
 # The checks that a placed design already answers
 .PHONY: placed-checks
@@ -249,3 +249,21 @@ flat-timing-runs:
 
 flat-timing-broken:
 	$(call fail_on_cases,tests/cases/flat_timing_*.sdc,flat_case_command)
+
+# Utilization
+# The bank's final layout must lie within 2 points of the specification's 56%,
+# since one 5.4 um step of the outline's width moves the figure by about that.
+# The DEF is not made here, so that the check never starts a layout run, and a
+# missing one fails the check.
+UTIL_TARGET_PCT := 56
+UTIL_MARGIN_POINTS := 2
+UTIL_BANK_DEF ?= $(BANK_DIR)/6_final.def
+UTIL_LEF_FILES = $(FLAT_LEF_FILES)
+
+util_run = tclsh scripts/utilization.tcl $(UTIL_TARGET_PCT) $(UTIL_MARGIN_POINTS) $(1) $(UTIL_LEF_FILES)
+util_case_command = $(call util_run,$$case)
+
+.PHONY: utilization
+utilization:
+	$(call util_run,$(UTIL_BANK_DEF))
+	$(call fail_on_cases,tests/cases/utilization_*.def,util_case_command)
