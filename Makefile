@@ -56,20 +56,70 @@ ci-top-early: $(BUILD)/hiu_top/1_synth.v
 	signoff run signoff/hiu_top.toml --early $< -j 4 --out $(SIGNOFF_OUT)/ci_top_early
 
 # Sign-off from a clean checkout
-# Both levels to GDS, the whole sign-off run of each (the bank first, since the
-# top's run reads the bank's), and the own checks on the final netlists and
-# layouts. Each sign-off run writes its figures to runs/signoff.csv.
-FINAL_CHECKS := SCAN_STAGE=final SCAN_BANK_NETLIST=$(BANK_DIR)/6_final.v SCAN_TOP_NETLIST=$(TOP_DIR)/6_final.v \
-    SLVT_BANK_DEF=$(BANK_DIR)/6_final.def SLVT_TOP_DEF=$(TOP_DIR)/6_final.def CHANNEL_TOP_DEF=$(TOP_DIR)/6_final.def
+# Both steppings of both levels to GDS, the whole sign-off run of each
+# configuration (each bank before its top, whose levels check reads the bank's
+# run), and the own checks on the final netlists and layouts of each stepping.
+# Every run and check keeps its result with the digests of its inputs
+# (scripts/kept.py), so that after a stop `make signoff` starts again only
+# what has not finished or whose inputs have changed. Each sign-off run
+# writes its figures to runs/signoff.csv. With -j 2 the two steppings run
+# side by side.
+SIGNOFF_THREADS ?= 6
+SIGNOFF_CONFIGS := hiu_bank hiu_top hiu_bank_b0 hiu_top_b0
 
-.PHONY: signoff signoff-bank signoff-top final-checks
-signoff: signoff-bank signoff-top final-checks
+# $(call signoff_config,NAME,PREREQUISITES,FILES): one configuration's run
+define signoff_config
+.PHONY: signoff-$(1)
+signoff-$(1): $(2)
+	@scripts/signoff_step.sh $(1) $$(SIGNOFF_THREADS) $(3)
+endef
+$(eval $(call signoff_config,hiu_bank,bank-final,))
+$(eval $(call signoff_config,hiu_top,signoff-hiu_bank top-final,build/signoff/hiu_bank/report.json))
+$(eval $(call signoff_config,hiu_bank_b0,b0-bank,))
+$(eval $(call signoff_config,hiu_top_b0,signoff-hiu_bank_b0 b0-top,build/signoff/hiu_bank_b0/report.json))
 
-signoff-bank: bank-final
-	signoff run signoff/hiu_bank.toml -j $(THREADS) --record
+# Own checks of each stepping, on its final layouts and on the netlists and
+# parasitics that its sign-off runs wrote. The reset check runs on the RTL,
+# which both steppings share, so it runs once.
+OWN_CHECK_FILES := $(sort $(wildcard scripts/* tests/cases/* tests/reset/* tests/scan/* rtl/*.sv)) Makefile
+stepping_dirs_a0 := $(BANK_DIR) $(TOP_DIR)
+stepping_dirs_b0 := $(B0_BANK_DIR) $(B0_TOP_DIR)
+stepping_runs_a0 := build/signoff/hiu_bank build/signoff/hiu_top
+stepping_runs_b0 := build/signoff/hiu_bank_b0 build/signoff/hiu_top_b0
+stepping_period_a0 :=
+stepping_period_b0 := $(B0_CORE_PERIOD)
 
-signoff-top: signoff-bank top-final
-	signoff run signoff/hiu_top.toml -j $(THREADS) --record
+# $(call final_vars,STEPPING): the own checks' variables for one stepping
+final_vars = SCAN_STAGE=final_$(1) \
+    SCAN_BANK_NETLIST=$(word 1,$(stepping_dirs_$(1)))/6_final.v SCAN_TOP_NETLIST=$(word 2,$(stepping_dirs_$(1)))/6_final.v \
+    SLVT_BANK_DEF=$(word 1,$(stepping_dirs_$(1)))/6_final.def SLVT_TOP_DEF=$(word 2,$(stepping_dirs_$(1)))/6_final.def \
+    CHANNEL_TOP_DEF=$(word 2,$(stepping_dirs_$(1)))/6_final.def UTIL_BANK_DEF=$(word 1,$(stepping_dirs_$(1)))/6_final.def \
+    FLAT_SIGNOFF_BANK=$(word 1,$(stepping_runs_$(1))) FLAT_SIGNOFF_TOP=$(word 2,$(stepping_runs_$(1))) \
+    FLAT_CORE_PERIOD=$(stepping_period_$(1)) FLAT_DIR=$(CHECK_DIR)/final_$(1)/flat_timing
+final_files = $(foreach dir,$(stepping_dirs_$(1)),$(dir)/6_final.v $(dir)/6_final.def $(dir)/hiu_bank.lef)
+run_files = $(foreach run,$(stepping_runs_$(1)),$(run)/layout/final.v $(run)/parasitics/SS.spef)
 
-final-checks: bank-final top-final
-	$(MAKE) own-checks $(FINAL_CHECKS)
+FINAL_CHECK_NAMES := scan-shift slvt-share channel-width utilization flat-timing
+
+# $(call own_check,STEPPING,CHECK,PREREQUISITES)
+define own_check
+.PHONY: own-$(1)-$(2)
+own-$(1)-$(2): $(3)
+	@scripts/kept_step.sh $(CHECK_DIR)/final_$(1)/$(2).kept "$$(OWN_CHECK_FILES) $$(call final_files,$(1)) $(if $(filter flat-timing,$(2)),$$(call run_files,$(1)))" \
+	    $$(MAKE) --no-print-directory $(2) $$(call final_vars,$(1))
+endef
+$(foreach check,$(FINAL_CHECK_NAMES),$(eval $(call own_check,a0,$(check),signoff-hiu_top)))
+$(foreach check,$(FINAL_CHECK_NAMES),$(eval $(call own_check,b0,$(check),signoff-hiu_top_b0)))
+
+.PHONY: own-rtl-reset-sim
+own-rtl-reset-sim:
+	@scripts/kept_step.sh $(CHECK_DIR)/final_rtl/reset-sim.kept "$(OWN_CHECK_FILES)" $(MAKE) --no-print-directory reset-sim
+
+OWN_STAMPS := $(foreach stepping,a0 b0,$(foreach check,$(FINAL_CHECK_NAMES),$(CHECK_DIR)/final_$(stepping)/$(check).kept)) \
+    $(CHECK_DIR)/final_rtl/reset-sim.kept
+
+.PHONY: signoff final-checks
+final-checks: $(foreach stepping,a0 b0,$(addprefix own-$(stepping)-,$(FINAL_CHECK_NAMES))) own-rtl-reset-sim
+
+signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) final-checks
+	@python3 scripts/signoff_summary.py --config $(SIGNOFF_CONFIGS) --own $(OWN_STAMPS)
