@@ -92,6 +92,47 @@ scan_out                out   SCAN_W      chain outputs
 A port whose records all go to one bank that no other port is sending to is
 taken at one record per cycle.
 
+Link ready
+~~~~~~~~~~
+
+Each link port has a buffer of 8 records. A position record leaves it when the
+crossbar sends it towards its bank, and a count record when the count unit
+takes it. Records of one port can leave in another order than the one in which
+they were taken, but those for one bank keep their order.
+
+The six link ports open and close together. They are closed in core reset
+and while the top's or any bank's synchronized ``map_valid`` is 0 (see Resets
+and the timing below), and open otherwise. While they are open, ``link{p}_ready`` is high in every
+cycle in which port p's buffer holds fewer than 8 records and low in every
+cycle in which it holds 8. Ready therefore changes only at these edges:
+
+=============================================== ===============================
+edge, with the ports open                       ``link{p}_ready`` after it
+=============================================== ===============================
+the port takes the record that fills its buffer falls
+a record leaves the full buffer                 rises
+any other                                       unchanged
+=============================================== ===============================
+
+For example, a port that holds 8 records sends one to its bank at edge t and
+is ready from edge t on, whether or not a record is offered. If nothing is
+offered, it stays ready while the rest drain.
+
+The buffers cannot be seen from outside, but two consequences of the rule can:
+
+- While any port is ready, so that the ports are open, a port's ready falls
+  only at an edge at which that port took a record.
+- A core reset empties the buffers. A port whose ready is low while another
+  port is ready has taken at least 8 records since the last core reset.
+
+The ports close at the first rising edge that sees ``core_rst_n`` low. After
+the core reset, with every ``map_valid`` at 1, they open and
+``link{p}_ready`` rises at the fifth rising edge of ``core_clk`` after
+``core_rst_n`` is released, so the first record can be taken at the sixth. When the last ``map_valid`` that was 0
+is set, ready rises within 4 core cycles of the ``ring_clk`` edge that sets it.
+A ring reset leaves the buffers as they are, so the ports reopen with the
+records that they held.
+
 Read data for bank b leaves exactly 3 cycles after the request is accepted
 (request accepted at edge t, ``rd{b}_data_valid`` high after edge t+3), or 4
 cycles when a waiting write displaces the read. Read data keeps request order.
@@ -138,6 +179,20 @@ scan_out                out   BANK_CHAINS
 ``wr_valid`` is never high without a credit: the crossbar starts each bank with
 8 credits, spends one per record and gets one back with each ``wr_credit``
 pulse. A bank never refuses a count or a clear.
+
+A bank's ``core_reset`` is high for at least two rising edges of ``core_clk``
+and ends at the same edge as the top's own core reset. The top's reset path
+ensures both: when k rising edges see ``core_rst_n`` low, the banks and the
+top's logic are reset at the same k + 2 edges (at least 10 with the 8-cycle
+minimum under Resets).
+
+Two properties of the bank rest on this. At the first reset edge the count and
+clear inputs may still carry a count or clear that was on its way, but from the
+second they are 0, so the bank's count and clear input registers are 0 when it
+leaves reset even without their own reset. And a clear that reaches a bank in
+its first cycle out of reset meets only zero counters, because the link ports
+take their first record at the sixth edge after ``core_rst_n`` is released, so
+it changes nothing.
 
 Scan ports stand in the RTL. There, ``scan_out`` is driven low, ``scan_in`` is
 unread and ``scan_en`` drives only the clock gates' test enables. The
