@@ -180,6 +180,12 @@ module hiu_tb;
   int bank_positions[BANKS] = '{default: 0};
   int port_first_accept[PORTS] = '{default: 0};
 
+  // Link ready rule
+  bit ready_before[PORTS] = '{default: 1'b0};
+  bit taken_before[PORTS] = '{default: 1'b0};
+  int taken_since_reset[PORTS] = '{default: 0};
+  int ready_falls[PORTS] = '{default: 0};
+
   // Read ports
   fifo #(read_item_t) read_q[BANKS];
   fifo #(read_item_t) read_outstanding[BANKS];
@@ -291,6 +297,7 @@ module hiu_tb;
     end
     else begin
       core_reset_edges = 0;
+      ready_monitor();
       link_monitor();
       release_monitor();
       free_monitor();
@@ -303,6 +310,11 @@ module hiu_tb;
   end
 
   function automatic void core_reset_checks();
+    for (int p = 0; p < PORTS; p++) begin
+      ready_before[p] = 1'b0;
+      taken_before[p] = 1'b0;
+      taken_since_reset[p] = 0;
+    end
     if (!core_checks_armed)
       return;
     for (int p = 0; p < PORTS; p++)
@@ -326,6 +338,31 @@ module hiu_tb;
     end
     read_displaced.delete();
     rel_offer_open = 1'b0;
+  endfunction
+
+  // Link ready against its buffer. The six ports open and close together, so any ready port shows
+  // them open. Ready may then fall only at an edge where the port took a record, and a port that
+  // has taken fewer than eight records since the core reset still has room.
+  function automatic void ready_monitor();
+    bit open;
+    open = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (link_ready[p] === 1'b1)
+        open = 1'b1;
+    for (int p = 0; p < PORTS; p++) begin
+      if (open && link_ready[p] !== 1'b1) begin
+        if (ready_before[p] && !taken_before[p])
+          fail($sformatf("link%0d_ready fell at an edge where the port took no record", p));
+        else if (taken_since_reset[p] < 8)
+          fail($sformatf("link%0d_ready low with %0d records taken since the core reset", p, taken_since_reset[p]));
+        if (ready_before[p])
+          ready_falls[p]++;
+      end
+      ready_before[p] = link_ready[p] === 1'b1;
+      taken_before[p] = link_valid[p] && link_ready[p] === 1'b1;
+      if (taken_before[p])
+        taken_since_reset[p]++;
+    end
   endfunction
 
   function automatic void link_monitor();
@@ -2053,6 +2090,17 @@ module hiu_tb;
         end
       end
       $display("lone ports: %0d records in %0d cycles at the slowest", LONE_RECORDS, slowest + 1);
+
+      // All six ports share one bank in bursts of 16 to 23 records, which end at every position of
+      // a full buffer. Each port then falls quiet while its buffer drains, and its ready must not
+      // fall again. These records miss too.
+      for (int round = 0; round < BANKS; round++) begin
+        for (int p = 0; p < PORTS; p++)
+          for (int i = 0; i < 16 + round; i++)
+            void'(send(p, position_record(0, 7, 8 * i + round, fresh_payload())));
+        wait_links_empty();
+        wait_cycles(60);
+      end
       check_errors("lone ports");
 
       // Three steps of every region, with the count among, before and after the records
@@ -2439,6 +2487,7 @@ module hiu_tb;
       fail($sformatf("%0d more ring messages came back with the wrong done bit", ring_done_errors - 3));
     $display("test %s: %0d cycles, %0d records taken, %0d releases, %0d reads, %0d frees",
              test_name, cycle, accepted_total, releases_taken, reads_done, frees_taken);
+    $display("link buffers filled %0d times with the ports open", ready_falls.sum());
     finish_bench();
   end
 
