@@ -198,6 +198,19 @@ channel-width: $(CHANNEL_TOP_DEF) $(CHANNEL_BANK_LEF)
 # check never starts a layout run, and a missing one fails the check. B0 is
 # timed with FLAT_CORE_PERIOD=1000.
 FLAT_DIR := $(CHECK_DIR)/flat_timing
+
+# A sign-off run's own netlist and extraction, from its output folder, such as
+#   make flat-timing-signoff FLAT_SIGNOFF_TOP=<top run> FLAT_SIGNOFF_BANK=<bank run> FLAT_DIR=<folder>
+# Sign-off extracts once and writes that extraction under each corner's name,
+# so SS.spef serves both corners here.
+ifneq ($(FLAT_SIGNOFF_TOP),)
+FLAT_TOP_NETLIST := $(FLAT_SIGNOFF_TOP)/layout/final.v
+FLAT_TOP_SPEF := $(FLAT_SIGNOFF_TOP)/parasitics/SS.spef
+endif
+ifneq ($(FLAT_SIGNOFF_BANK),)
+FLAT_BANK_NETLIST := $(FLAT_SIGNOFF_BANK)/layout/final.v
+FLAT_BANK_SPEF := $(FLAT_SIGNOFF_BANK)/parasitics/SS.spef
+endif
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
 FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
 FLAT_BANK_NETLIST ?= $(BANK_DIR)/6_final.v
@@ -218,19 +231,19 @@ FLAT_LEF_FILES := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
     $(foreach vt,$(FLAT_VTS),$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
     $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 
-# $(call flat_run,MODE,SDC): one mode at both corners
+# $(call flat_run,MODE,SDC,PATH_REPORT): one mode at both corners
 flat_run = LEF_FILES="$(FLAT_LEF_FILES)" SLOW_LIB_FILES="$(strip $(call flat_lib_files,SS))" \
     FAST_LIB_FILES="$(strip $(call flat_lib_files,FF))" \
     TOP_NETLIST=$(FLAT_TOP_NETLIST) TOP_SPEF=$(FLAT_TOP_SPEF) \
     BANK_NETLIST=$(FLAT_BANK_NETLIST) BANK_SPEF=$(FLAT_BANK_SPEF) \
-    SDC=$(2) MODE=$(1) CORE_PERIOD=$(FLAT_CORE_PERIOD) $(PNR_RUN) scripts/flat_timing.tcl
+    SDC=$(2) MODE=$(1) CORE_PERIOD=$(FLAT_CORE_PERIOD) PATH_REPORT=$(3) $(PNR_RUN) scripts/flat_timing.tcl
 
-flat_case_command = $(call flat_run,func,$$case)
+flat_case_command = mkdir -p $(FLAT_DIR)/cases \
+    && $(call flat_run,func,$$case,$(FLAT_DIR)/cases/$$(basename $$case .sdc)_paths.rpt)
 
-.PHONY: flat-timing flat-timing-runs flat-timing-broken
-flat-timing: flat-timing-runs flat-timing-broken
-
-flat-timing-runs:
+# Each mode's log and worst paths go into FLAT_DIR. Every figure line is
+# shown; a mode passes only with its closing line.
+define flat_timing_modes
 	@mkdir -p $(FLAT_DIR)
 	@missing=0; \
 	for file in $(FLAT_TOP_NETLIST) $(FLAT_TOP_SPEF) $(FLAT_BANK_NETLIST) $(FLAT_BANK_SPEF); do \
@@ -240,12 +253,24 @@ flat-timing-runs:
 	@failed=0; \
 	for mode in $(FLAT_MODES); do \
 	    log=$(FLAT_DIR)/$$mode.log; \
-	    $(call flat_run,$$mode,constraints/hiu_top_$$mode.sdc) > $$log 2>&1; status=$$?; \
-	    grep -h -E "^(pass|FAIL|annotation|latency|skew|flat_timing)" $$log; \
+	    $(call flat_run,$$mode,constraints/hiu_top_$$mode.sdc,$(FLAT_DIR)/$${mode}_paths.rpt) > $$log 2>&1; status=$$?; \
+	    grep -h -E "^(pass|FAIL|annotation|latency|skew|path|clock|reference|port|flat_timing)" $$log; \
 	    if [ $$status -ne 0 ] || ! grep -q "^flat_timing: $$mode meets" $$log; then \
 	        grep -q "^flat_timing:" $$log || tail -n 20 $$log; failed=1; fi; \
 	done; \
 	exit $$failed
+endef
+
+.PHONY: flat-timing flat-timing-runs flat-timing-broken flat-timing-signoff
+flat-timing: flat-timing-runs flat-timing-broken
+
+flat-timing-runs:
+	$(flat_timing_modes)
+
+flat-timing-signoff:
+	@test -n "$(FLAT_SIGNOFF_TOP)" && test -n "$(FLAT_SIGNOFF_BANK)" \
+	    || { echo "FAIL flat timing: FLAT_SIGNOFF_TOP and FLAT_SIGNOFF_BANK must name sign-off output folders"; exit 1; }
+	$(flat_timing_modes)
 
 flat-timing-broken:
 	$(call fail_on_cases,tests/cases/flat_timing_*.sdc,flat_case_command)

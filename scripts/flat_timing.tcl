@@ -1,6 +1,6 @@
 # Flat timing of the top with every bank read from its own netlist and parasitics, in one mode
 
-foreach name {LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES TOP_NETLIST TOP_SPEF BANK_NETLIST BANK_SPEF SDC MODE} {
+foreach name {LEF_FILES SLOW_LIB_FILES FAST_LIB_FILES TOP_NETLIST TOP_SPEF BANK_NETLIST BANK_SPEF SDC MODE PATH_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "FAIL read: $name is not given"
         exit 1
@@ -164,6 +164,28 @@ foreach corner {slow fast} {
     }
 }
 
+# Worst paths
+# The three worst paths of every group at each corner, met or not, and the
+# whole report of each group's worst path in PATH_REPORT.
+set path_report [open $::env(PATH_REPORT) w]
+foreach corner {slow fast} {
+    foreach {kind delay} {setup max hold min} {
+        set ends [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 3 -sort_by_slack]
+        if {![llength $ends]} {
+            puts "FAIL path: $mode $corner $kind: no paths"
+            incr failures
+            continue
+        }
+        foreach end $ends {
+            puts [format "path: %s %s %s %s %.2f ps from %s to %s" $mode $corner $kind \
+                [string map {" " _} [$end path_group]] [get_property $end slack] \
+                [get_full_name [get_property $end startpoint]] [get_full_name [get_property $end endpoint]]]
+        }
+        with_output_to_variable text {report_checks -path_delay $delay -scenes $corner -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+        puts $path_report "==== $mode $corner $kind: worst path of each group\n$text"
+    }
+}
+
 # Insertion delay and skew across the hierarchy
 # The clock tree from each port to every register, the banks' included, as
 # the timer gives it at each corner: the earliest and latest arrival, and the
@@ -211,6 +233,182 @@ foreach corner {slow fast} {
         }
     }
 }
+
+# Clock arrival at the registers
+# Each rising-edge register's clock pin at each corner, midway between its
+# early and late arrival, which is how the port budgets measure the tree.
+# SRAMs are left out, since their clock pins are not registers of the tree.
+set memories [lmap cell [get_lib_cells -quiet -filter "is_memory == 1" */*] {get_name $cell}]
+
+# {pin {early late middle}} for every register of the clock at one corner
+proc register_arrivals {clock corner memories} {
+    set found {}
+    set pattern "\\($clock \\^\\) r (-?\[0-9.\]+):(-?\[0-9.\]+)"
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+        if {[get_property [get_cells -of_objects $pin] ref_name] in $memories} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -scene $corner -digits 3 $pin}
+        if {[regexp $pattern $text -> early late]} {
+            dict set found [get_full_name $pin] [list $early $late [expr {($early + $late) / 2.0}]]
+        } else {
+            dict set found [get_full_name $pin] {}
+        }
+    }
+    return $found
+}
+
+# Count, earliest, mean, latest and spread of the middle arrivals
+proc arrival_figures {times} {
+    set count [llength $times]
+    set low [tcl::mathfunc::min {*}$times]
+    set high [tcl::mathfunc::max {*}$times]
+    set mean [expr {[tcl::mathop::+ {*}$times] / $count}]
+    list $count $low $mean $high [expr {$high - $low}]
+}
+
+# Each level on its own (the top's registers, each bank's through the top's
+# tree) and the whole block
+foreach clock {core_clk ring_clk} {
+    if {![llength [get_clocks -quiet $clock]]} {
+        puts "FAIL clock: $mode $clock is not defined by the constraints"
+        incr failures
+        continue
+    }
+    foreach corner {slow fast} {
+        set arrivals($clock,$corner) [register_arrivals $clock $corner $memories]
+        set levels [dict create top {} block {}]
+        foreach bank $banks {
+            dict set levels $bank {}
+        }
+        set unclocked 0
+        dict for {pin times} $arrivals($clock,$corner) {
+            if {![llength $times]} {
+                incr unclocked
+                continue
+            }
+            set level [lindex [split $pin /] 0]
+            if {$level ni $banks} {
+                set level top
+            }
+            dict lappend levels $level [lindex $times 2]
+            dict lappend levels block [lindex $times 2]
+        }
+        if {$unclocked} {
+            puts "FAIL clock: $mode $corner $clock: $unclocked registers have no clock arrival"
+            incr failures
+        }
+        dict for {level times} $levels {
+            if {![llength $times]} {
+                puts "FAIL clock: $mode $corner $clock $level: no register with a clock arrival"
+                incr failures
+                continue
+            }
+            lassign [arrival_figures $times] count low mean high spread
+            puts [format "clock: %s %s %s %s registers %d insertion %.1f to %.1f ps mean %.1f ps skew %.1f ps" \
+                $mode $corner $clock $level $count $low $high $mean $spread]
+        }
+    }
+}
+
+# Port reference
+# The constraints count every port budget from the register that
+# at_mean_arrival names, the one nearest the mean arrival at both corners.
+foreach clock {core_clk ring_clk} {
+    if {[info commands at_mean_arrival] eq "" || [info commands mean_clock_arrival] eq ""} {
+        puts "FAIL reference: the constraints did not load at_mean_arrival"
+        incr failures
+        break
+    }
+    if {![info exists arrivals($clock,slow)]} {
+        puts "FAIL reference: $mode $clock has no register arrivals"
+        incr failures
+        continue
+    }
+    set words [at_mean_arrival $clock]
+    if {![dict exists $words -reference_pin]} {
+        puts "FAIL reference: $mode $clock: at_mean_arrival names no reference register ($words)"
+        incr failures
+        continue
+    }
+    set reference($clock) [get_full_name [dict get $words -reference_pin]]
+    foreach corner {slow fast} {
+        set times {}
+        if {[dict exists $arrivals($clock,$corner) $reference($clock)]} {
+            set times [dict get $arrivals($clock,$corner) $reference($clock)]
+        }
+        if {![llength $times]} {
+            puts "FAIL reference: $mode $corner $clock: $reference($clock) has no clock arrival"
+            incr failures
+            unset reference($clock)
+            break
+        }
+        lassign $times early late middle
+        puts [format "reference: %s %s %s arrival %.1f ps (early %.1f, late %.1f) at %s, mean of the registers %.1f ps" \
+            $mode $corner $clock $middle $early $late $reference($clock) [mean_clock_arrival $clock $corner]]
+    }
+}
+
+# Port groups
+# A port path has a register at one end only. Each group gives the spread of
+# its registers' clock arrival and their offset from the reference register,
+# which stands for the register outside. Inputs are captured, outputs
+# launched. The worst path of each group goes into PATH_REPORT too.
+set port_groups {
+    link_in     core_clk input  {link*_valid link*_data[*]}
+    link_out    core_clk output {link*_ready}
+    read_in     core_clk input  {rd*_req_valid rd*_req_slot[*]}
+    read_out    core_clk output {rd*_req_ready rd*_data_valid rd*_data[*]}
+    release_in  core_clk input  {rel_ready rel_free_valid rel_free_region[*]}
+    release_out core_clk output {rel_valid rel_region[*] rel_count[*] rel_free_ready}
+    ring_in     ring_clk input  {ring_in_valid ring_in_data[*] ring_out_ready}
+    ring_out    ring_clk output {ring_in_ready ring_out_valid ring_out_data[*]}
+}
+foreach clock [array names reference] {
+    set clock_pins($clock) {}
+    foreach pin [dict keys $arrivals($clock,slow)] {
+        regsub {/[^/]+$} $pin {} cell
+        dict set clock_pins($clock) $cell $pin
+    }
+}
+foreach {group clock direction patterns} $port_groups {
+    set ports [get_ports -quiet $patterns]
+    if {![llength $ports] || ![info exists reference($clock)]} {
+        puts "FAIL port: $mode $group: [llength $ports] ports, reference [expr {[info exists reference($clock)] ? "found" : "missing"}]"
+        incr failures
+        continue
+    }
+    if {$direction eq "input"} {
+        set cells [get_fanout -from $ports -flat -endpoints_only -only_cells]
+        set ends -from
+    } else {
+        set cells [get_fanin -to $ports -flat -startpoints_only -only_cells]
+        set ends -to
+    }
+    foreach corner {slow fast} {
+        set origin [lindex [dict get $arrivals($clock,$corner) $reference($clock)] 2]
+        set times {}
+        foreach cell $cells {
+            set name [get_full_name $cell]
+            if {[dict exists $clock_pins($clock) $name]} {
+                lappend times {*}[lrange [dict get $arrivals($clock,$corner) [dict get $clock_pins($clock) $name]] 2 2]
+            }
+        }
+        if {![llength $times]} {
+            puts "FAIL port: $mode $corner $group: no $clock register at the ports"
+            incr failures
+            continue
+        }
+        lassign [arrival_figures $times] count low mean high spread
+        puts [format "port: %s %s %s %s registers %d arrival %.1f to %.1f ps spread %.1f ps offset %+.1f to %+.1f ps from the reference" \
+            $mode $corner $group $clock $count $low $high $spread [expr {$low - $origin}] [expr {$high - $origin}]]
+    }
+    foreach {corner kind delay} {slow setup max fast hold min} {
+        with_output_to_variable text {report_checks -path_delay $delay -scenes $corner $ends $ports -format full_clock_expanded -fields {slew cap fanout} -digits 1}
+        puts $path_report "==== $mode $corner $kind: worst path of the $group ports\n$text"
+    }
+}
+close $path_report
 
 if {$failures} {
     puts "flat_timing: $failures items fail in $mode"
