@@ -60,6 +60,74 @@ After a core reset in the middle of a step, the router and the senders must
 discard the rest of the interrupted step, and the scheduler every region it
 holds, before the reset is released.
 
+Clock arrival and skew
+----------------------
+
+Each clock enters on the west edge and runs through one balanced tree of the
+top that continues inside every bank, so the banks' registers are clocked
+from the top's tree and have no clock pins of their own at the chip level.
+The port budgets do not count from the clock pins. Every port delay in the
+SDC files is given with ``-reference_pin``, against the clock as it arrives
+at one register inside the block, the register nearest the mean arrival of
+all the clock's registers. A register outside the block that talks to a
+port is therefore assumed to be clocked at that arrival, and any difference
+comes out of the port's budget or its hold margin. For example, a core clock
+edge that enters ``core_clk`` at 0 ps reaches the reference register about
+570 ps later at SS. A router register clocked at 640 ps launches 70 ps late
+and leaves the link inputs 70 ps less than their 45% budget, and one clocked
+at 500 ps takes 70 ps from their hold margin.
+
+The arrivals below come from run 21, timed flat on the sign-off run's own
+netlists and extraction. Each figure is the middle of a register's early
+and late arrival, and the 5% derates move either edge by about 5% of it (at
+SS the flat reference register's core clock arrives at 525 ps early and
+597 ps late).
+
+========== ====== ================= ================== ================= ===========
+clock      corner top's registers   one bank (u_bank0) whole block       reference
+========== ====== ================= ================== ================= ===========
+core_clk   SS     551 to 589 ps     548 to 575 ps      529 to 589 ps     570 ps
+core_clk   FF     330 to 366 ps     338 to 356 ps      320 to 366 ps     347 ps
+ring_clk   SS     518 to 555 ps     537 to 552 ps      513 to 555 ps     524 ps
+ring_clk   FF     314 to 342 ps     333 to 341 ps      313 to 342 ps     317 ps
+========== ====== ================= ================== ================= ===========
+
+The reference column is the mean over the top's own registers, which is how
+the sign-off run and the hand-off SDC count it. The register that
+``build/handoff/hiu_top_func.sdc`` of run 21 names for the core clock
+(``g_link[0].u_link_input.g_entry[3].entry_bank[0]``) arrives at 571 ps at
+SS and 344 ps at FF on the sign-off extraction, and the ring clock's
+(``u_registers.g_entry[13].entry[0]``) at 523 ps and 317 ps. A flat chip-level
+run that sources the sign-off helpers instead of this SDC counts the banks'
+registers too and puts the core clock's mean 10 ps earlier at SS (560 ps)
+and 3.5 ps earlier at FF (344 ps).
+
+Within a port group the registers behind the ports spread around the
+reference. For an input port a register later than the reference gives the
+path more setup time and less hold margin, and for an output port it is the
+other way round:
+
+=============== ========== =============== ===============
+port group      registers  offset at SS    offset at FF
+=============== ========== =============== ===============
+link inputs     7,350      +2 to +28 ps    -7 to +23 ps
+link ready      8          -1 to +14 ps    -3 to +13 ps
+read requests   88         -10 to +13 ps   -6 to +14 ps
+read data       1,041      -16 to +13 ps   -10 to +14 ps
+release inputs  30         -9 to +1 ps     -11 to -3 ps
+release outputs 23         -9 to +1 ps     -11 to -3 ps
+ring inputs     736        -11 to +6 ps    -11 to +4 ps
+ring outputs    49         -13 to -5 ps    -6 to -4 ps
+=============== ========== =============== ===============
+
+These offsets are measured from the flat run's reference register, which
+lies about 10 ps before the top's mean at SS (see above). Every port group
+meets its budget in the flat run and in the sign-off run. The smallest
+margins are the setup of the read and release outputs at SS (62 and 81 ps
+flat) and the hold of the read and link inputs at FF (22 and 24 ps). Both
+shrink when the chip's tree clocks the registers outside earlier than the
+reference.
+
 Deliverables for each stepping
 ------------------------------
 
