@@ -7,6 +7,7 @@ export FLOW_HOME ?= /opt/orfs/flow
 include tools/tools.mk
 -include flow/flow.mk
 -include flow/top.mk
+-include flow/correlate.mk
 -include flow/b0.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk
@@ -110,16 +111,18 @@ own-$(1)-$(2): $(3)
 endef
 $(foreach check,$(FINAL_CHECK_NAMES),$(eval $(call own_check,a0,$(check),signoff-hiu_top)))
 $(foreach check,$(FINAL_CHECK_NAMES),$(eval $(call own_check,b0,$(check),signoff-hiu_top_b0)))
+# Stands in for sign-off's frozen check while a round touches no cell (signoff/pending)
+$(eval $(call own_check,b0,b0-frozen,b0))
 
 .PHONY: own-rtl-reset-sim
 own-rtl-reset-sim:
 	@scripts/kept_step.sh $(CHECK_DIR)/final_rtl/reset-sim.kept "$(OWN_CHECK_FILES)" $(MAKE) --no-print-directory reset-sim
 
 OWN_STAMPS := $(foreach stepping,a0 b0,$(foreach check,$(FINAL_CHECK_NAMES),$(CHECK_DIR)/final_$(stepping)/$(check).kept)) \
-    $(CHECK_DIR)/final_rtl/reset-sim.kept
+    $(CHECK_DIR)/final_b0/b0-frozen.kept $(CHECK_DIR)/final_rtl/reset-sim.kept
 
 .PHONY: signoff final-checks
-final-checks: $(foreach stepping,a0 b0,$(addprefix own-$(stepping)-,$(FINAL_CHECK_NAMES))) own-rtl-reset-sim
+final-checks: $(foreach stepping,a0 b0,$(addprefix own-$(stepping)-,$(FINAL_CHECK_NAMES))) own-b0-b0-frozen own-rtl-reset-sim
 
 signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) final-checks
 	@python3 scripts/signoff_summary.py --config $(SIGNOFF_CONFIGS) --own $(OWN_STAMPS)

@@ -109,3 +109,18 @@ $(B0_TOP_DIR)/6_final.gds: $(B0_TOP_DIR)/6_final.def $(B0_BANK_DIR)/6_final.gds 
 .PHONY: b0-top b0
 b0-top: $(B0_TOP_DIR)/6_final.gds $(B0_TOP_DIR)/6_final.v
 b0: b0-bank b0-top
+
+# Frozen layout of an untouched round
+# Where a round touches no cell, B0's DEF and netlist must be A0's byte for
+# byte. This stands in for sign-off's frozen check, which refuses a start
+# equal to the final layout. A case moves one cell in a copy of B0's DEF.
+B0_SAME_PAIRS = $(BANK_DIR)/6_final.def $(B0_BANK_DIR)/6_final.def $(BANK_DIR)/6_final.v $(B0_BANK_DIR)/6_final.v \
+    $(TOP_DIR)/6_final.def $(B0_TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(B0_TOP_DIR)/6_final.v
+b0_frozen_case_command = sed -f $$case $(B0_BANK_DIR)/6_final.def > $(CHECK_DIR)/cases/b0_frozen.def \
+    && ! cmp -s $(B0_BANK_DIR)/6_final.def $(CHECK_DIR)/cases/b0_frozen.def \
+    && scripts/same_layout.sh $(BANK_DIR)/6_final.def $(CHECK_DIR)/cases/b0_frozen.def
+
+.PHONY: b0-frozen
+b0-frozen:
+	scripts/same_layout.sh $(B0_SAME_PAIRS)
+	$(call fail_on_cases,tests/cases/b0_frozen_*.sed,b0_frozen_case_command)
