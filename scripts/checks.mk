@@ -292,3 +292,66 @@ util_case_command = $(call util_run,$$case)
 utilization:
 	$(call util_run,$(UTIL_BANK_DEF))
 	$(call fail_on_cases,tests/cases/utilization_*.def,util_case_command)
+
+# Hold buffers
+# The routed top's hold buffers by path class, clock gate and the stage that
+# added them, read from the final layout and the stage databases before it.
+# The clock-tree and global-route stages are also timed on their own
+# estimate without the buffers that each added. The databases are read, never
+# made here, and a missing one fails the report, such as
+#   make hold-buffer-report BUILD=<scratch> HOLD_TOP_DIR=<top build> HOLD_BANK_DIR=<bank build>
+HOLD_DIR := $(CHECK_DIR)/hold_buffers
+HOLD_TOP_DIR ?= $(TOP_DIR)
+HOLD_BANK_DIR ?= $(BANK_DIR)
+HOLD_DB ?= $(HOLD_TOP_DIR)/6_final.odb
+HOLD_SPEF ?= $(HOLD_TOP_DIR)/6_final.spef
+HOLD_SDC ?= $(HOLD_TOP_DIR)/1_synth.sdc
+HOLD_STAGES := 4_2_clock_tree 5_1_global_route 5_2_detail_route 5_3_hold_eco
+HOLD_TRIALS := 4_2_clock_tree:placement 5_1_global_route:global_routing
+HOLD_PATTERN := hold*
+# The flow's hold margin, and what the hold ECO adds on the input ports (ps)
+HOLD_MARGIN_PS := 5
+HOLD_PORT_EXTRA_PS := 10
+
+hold_slow_libs = $(LIB_FILES) $(HOLD_BANK_DIR)/hiu_bank_slow.lib
+hold_fast_libs = $(call corner_lib_files,FF) $(HOLD_BANK_DIR)/hiu_bank_fast.lib
+hold_lists = $(foreach stage,$(1),$(stage) $(HOLD_DIR)/$(stage).names)
+
+# $(call hold_run,DATABASE,PARASITICS,FOLDER,STAGES,SETTINGS): one analysis
+hold_run = INPUT_DB=$(1) PARASITICS=$(2) OUTPUT_DIR=$(3) STAGE_LISTS="$(call hold_lists,$(4))" SDC=$(HOLD_SDC) \
+    LIB_FILES="$(strip $(hold_slow_libs))" FAST_LIB_FILES="$(strip $(hold_fast_libs))" \
+    HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_MARGIN=$(HOLD_MARGIN_PS) PORT_HOLD_EXTRA=$(HOLD_PORT_EXTRA_PS) \
+    $(5) $(PNR_RUN) scripts/hold_buffers.tcl
+
+# Each case names, after its expected failure, the settings that replace the
+# report's own.
+hold_case_command = $(call hold_run,$(HOLD_DB),$(HOLD_SPEF),$(HOLD_DIR)/case,,env $$(grep -E '^[A-Z_]+=' $$case))
+
+.PHONY: hold-buffer-report hold-buffer-runs hold-buffer-broken
+hold-buffer-report: hold-buffer-runs hold-buffer-broken
+
+hold-buffer-runs:
+	@mkdir -p $(HOLD_DIR)
+	@missing=0; \
+	for file in $(HOLD_DB) $(HOLD_SPEF) $(HOLD_SDC) $(HOLD_BANK_DIR)/hiu_bank_slow.lib $(HOLD_BANK_DIR)/hiu_bank_fast.lib \
+	    $(foreach stage,$(HOLD_STAGES),$(HOLD_TOP_DIR)/$(stage).odb); do \
+	    if [ ! -s $$file ]; then echo "FAIL hold buffers: $$file is missing"; missing=1; fi; \
+	done; \
+	exit $$missing
+	@for stage in $(HOLD_STAGES); do \
+	    log=$(HOLD_DIR)/$$stage.names.log; \
+	    INPUT_DB=$(HOLD_TOP_DIR)/$$stage.odb HOLD_PATTERN='$(HOLD_PATTERN)' OUTPUT_LIST=$(HOLD_DIR)/$$stage.names \
+	        $(PNR_RUN) scripts/hold_buffer_names.tcl > $$log 2>&1 || { tail -n 10 $$log; exit 1; }; \
+	    grep -h "hold buffers$$" $$log; \
+	done
+	@$(call hold_run,$(HOLD_DB),$(HOLD_SPEF),$(HOLD_DIR)/final,$(HOLD_STAGES)) > $(HOLD_DIR)/final.log 2>&1 \
+	    || { tail -n 20 $(HOLD_DIR)/final.log; exit 1; }
+	@grep -h "^hold buffers:" $(HOLD_DIR)/final.log
+	@$(foreach trial,$(HOLD_TRIALS), \
+	    stage=$(word 1,$(subst :, ,$(trial))); \
+	    $(call hold_run,$(HOLD_TOP_DIR)/$$stage.odb,$(word 2,$(subst :, ,$(trial))),$(HOLD_DIR)/$$stage,$(HOLD_STAGES),REMOVE_STAGE=$$stage) \
+	        > $(HOLD_DIR)/$$stage.log 2>&1 || { tail -n 20 $(HOLD_DIR)/$$stage.log; exit 1; }; \
+	    grep -h "^hold buffers: trial" $(HOLD_DIR)/$$stage.log;)
+
+hold-buffer-broken:
+	$(call fail_on_cases,tests/cases/hold_buffers_*.env,hold_case_command)
