@@ -355,3 +355,18 @@ hold-buffer-runs:
 
 hold-buffer-broken:
 	$(call fail_on_cases,tests/cases/hold_buffers_*.env,hold_case_command)
+
+# Trial without the spare buffers
+# The report's spare buffers come out of a session of the routed layout
+# before fill, whose cells are the final layout's; their nets are routed
+# again and extracted, and the ends are timed. Nothing is written back.
+HOLD_TRIAL_DB ?= $(HOLD_TOP_DIR)/5_3_hold_eco.odb
+
+.PHONY: hold-buffer-trial
+hold-buffer-trial:
+	@test -s $(HOLD_DIR)/final/spare.txt || { echo "FAIL hold buffer trial: run make hold-buffer-runs first"; exit 1; }
+	@INPUT_DB=$(HOLD_TRIAL_DB) SDC=$(HOLD_SDC) SPARE_LIST=$(HOLD_DIR)/final/spare.txt END_TABLE=$(HOLD_DIR)/final/ends.tsv \
+	    OUTPUT_DIR=$(HOLD_DIR)/trial LIB_FILES="$(strip $(hold_slow_libs))" FAST_LIB_FILES="$(strip $(hold_fast_libs))" \
+	    HOLD_MARGIN=$(HOLD_MARGIN_PS) PORT_HOLD_EXTRA=$(HOLD_PORT_EXTRA_PS) \
+	    $(PNR_RUN) scripts/hold_buffer_trial.tcl > $(HOLD_DIR)/trial.log 2>&1 || { tail -n 20 $(HOLD_DIR)/trial.log; exit 1; }
+	@grep -h -A 40 "^hold buffer trial:" $(HOLD_DIR)/trial.log | grep -E "^(hold buffer trial|  (fast|slow) )"
