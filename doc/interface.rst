@@ -9,16 +9,16 @@ testbench and the reference model.
 Parameters
 ----------
 
-========== ======= ==============================================================
-name       value   meaning
-========== ======= ==============================================================
-REGIONS    76      import regions per bank, set after the first synthesis (48 to 96)
-RB         7       ``$clog2(REGIONS)``, the width of every region field
-RING_W     46      width of a ring message
-BANK_CHAINS 6      scan chains of one bank (0 to 3 on ``core_clk``, 4 and 5 on ``ring_clk``)
-TOP_CHAINS 12      scan chains of the top's own logic (0 to 10 on ``core_clk``, 11 on ``ring_clk``)
-SCAN_W     60      ``8 * BANK_CHAINS + TOP_CHAINS``, top scan port width
-========== ======= ==============================================================
+=========== ===== ================================================================================
+name        value meaning
+=========== ===== ================================================================================
+REGIONS     76    import regions per bank, set after the first synthesis (48 to 96)
+RB          7     ``$clog2(REGIONS)``, the width of every region field
+RING_W      46    width of a ring message
+BANK_CHAINS 6     scan chains of one bank (0 to 3 on ``core_clk``, 4 and 5 on ``ring_clk``)
+TOP_CHAINS  12    scan chains of the top's own logic (0 to 10 on ``core_clk``, 11 on ``ring_clk``)
+SCAN_W      60    ``8 * BANK_CHAINS + TOP_CHAINS``, top scan port width
+=========== ===== ================================================================================
 
 Link records
 ------------
