@@ -86,15 +86,15 @@ on every port, restarts every step at sequence 0 on all ports at once and
 carries the count records in the stream. The goal is 5.99 records per cycle,
 which allows 0.17% of the slots to be lost.
 
-===== ========================== ======= ============== ===============
-depth allocator                  speedup round-robin mix random mix
-===== ========================== ======= ============== ===============
-6     rotating                   2       6.0000         5.9850
-8     greedy (too deep for 1 ns) 2       5.9998         5.9948
-8     one-iteration iSLIP        2       6.0000         5.9951
-8     rotating                   1       4.9648         4.0758
-8     rotating                   2       5.9998         5.9951
-===== ========================== ======= ============== ===============
+===== ========================== ======= =============== ===============
+depth allocator                  speedup round-robin mix  random mix
+===== ========================== ======= =============== ===============
+6     rotating                   2       6.0000          5.9850
+8     greedy (too deep for 1 ns) 2       5.9998          5.9948
+8     one-iteration iSLIP        2       6.0000          5.9951
+8     rotating                   1       4.9648          4.0758
+8     rotating                   2       5.9998          5.9951
+===== ========================== ======= =============== ===============
 
 We build eight entries per port, a port speedup of two (a port can send two
 records per cycle into two different banks) and the rotating allocator, in

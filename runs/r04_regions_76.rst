@@ -17,19 +17,19 @@ Their scan ports were moved to the west edge, beside the link ports, where
     tns max 0.00
     Design area 151564 um^2 77% utilization.
 
-============================== ============= ==============
-figure                         bank (run 5)  top (run 6)
-============================== ============= ==============
-outline                        149.4 x 118.8 627.6 x 315.36
-standard cells as placed       20,828        56,408
-taps                           2,617         3,990
-flip-flops                     6,352         13,269
-utilization                    54.1%         77% (with banks)
-SLVT cells                     0             0
+============================== =================== ==============
+figure                         bank (run 5)        top (run 6)
+============================== =================== ==============
+outline                        149.4 x 118.8       627.6 x 315.36
+standard cells as placed       20,828              56,408
+taps                           2,617               3,990
+flip-flops                     6,352               13,269
+utilization                    54.1%               77% (with banks)
+SLVT cells                     0                   0
 scan chains                    979 x 4, 1,215 x 2  1,133 x 11, 796
-setup WNS / TNS, SS            +54.4 ps / 0  +5.3 ps / 0
-global placement overflow      0.099         0.099
-============================== ============= ==============
+setup WNS / TNS, SS            +54.4 ps / 0        +5.3 ps / 0
+global placement overflow      0.099               0.099
+============================== =================== ==============
 
 The top's own logic is 56,408 placed cells against the plan's estimate of
 18,000: the six link buffers with their two lanes each are 22,500 cells
