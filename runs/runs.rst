@@ -14,36 +14,42 @@ stage of runs 14 to 20 timed its report before reading its extraction back,
 so those rows' slack and hold figures were timed without wires; from run 21
 on they come from the extraction.
 
-=== ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
-run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold   overflow   DRC   area                        record
-=== ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
-1   066233e      bank    64    detailed placement    +40.8     0         --     0.099      --    144 x 116.64 um, 54.5%      :doc:`r01_bank_first_placement`
-2   124acf9      bank    64-88 detailed placement    (sweep)   --        --     --         --    see record                  :doc:`r02_regions_sweep`
-3   d325f1e      top     64    detailed placement    -98       -3.0      --     --         --    606 x 311.04 um             :doc:`r03_top_first_placement`
-4   cd084f4      top     64    detailed placement    -36.5     -0.115    --     --         --    606 x 311.04 um             :doc:`r03_top_first_placement`
-5   e402d75      bank    76    detailed placement    +54.4     0         --     0.099      --    149.4 x 118.8 um, 54.1%     :doc:`r04_regions_76`
-6   e402d75      top     76    detailed placement    +5.3      0         --     0.099      --    627.6 x 315.36 um           :doc:`r04_regions_76`
-7   5ab64f4      bank    76    final, GDS            +67.4     0         +4.4   0          0     149.4 x 118.8 um, 56.1%     :doc:`r05_bank_route`
-8   203ec33      bank    76    sign-off              +97.9     0         +5.7   0          0     149.4 x 118.8 um, 56.1%     :doc:`r06_bank_signoff`
-9   9a80639      top     76    detailed route        -119      --        +7.2   26,966     --    627.6 x 315.36 um           :doc:`r07_top_route`
-10  9a80639      top     76    global route          -166      --        +2.9   75         --    627.6 x 330.48 um           :doc:`r07_top_route`
-11  9a80639      top     76    global route          -197      --        +6.3   47         --    627.6 x 330.48 um           :doc:`r07_top_route`
-12  c1356a3      top     76    detailed route        -196      --        +5.2   10         5,855 627.6 x 330.48 um           :doc:`r07_top_route`
-13  c1356a3      top     76    detailed route        -185      --        +8.1   0          6,337 627.6 x 330.48 um           :doc:`r07_top_route`
-14  a31c785      top     76    final, GDS            +37.8     0         -27.8  0          0     627.6 x 330.48 um, 75%      :doc:`r07_top_route`
-15  88c95b7      bank    76    sign-off (PASS)       +97.9     0         +5.7   0          0     149.4 x 118.8 um, 56.1%     :doc:`r09_bank_signoff_pass`
-16  a31c785      top     76    sign-off (partial)    -85.0     -0.178    +6.9   0          73,319 627.6 x 330.48 um, 75%     :doc:`r08_top_signoff`
-17  534d8b4      top     76    final, GDS            +120.5    0         -32.3  0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
-18  2360b81      top     76    final, GDS            +82.2     0         -25.3  0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
-18  2360b81      top     76    sign-off (partial)    +84.5     0         +7.3   0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
-19  cd0a026      top     76    final, GDS            +62.9     0         -31.6  0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
-19  cd0a026      top     76    sign-off              +112.0    0         -4.9   0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
-20  5c7d6d8      top     76    final, GDS (= run 19) +62.9     0         -31.6  0          0     627.6 x 330.48 um, 74%     :doc:`r10_top_signoff_fixes`
-21  2ad296d      top     76    hold ECO, GDS         +67.2     0         +11.1  0          0     627.6 x 330.48 um, 74%     :doc:`r11_top_hold_eco`
-21  d4ce61e      top     76    sign-off (levels)     +78.4     0         +10.8  0          0     627.6 x 330.48 um, 74%     :doc:`r11_top_hold_eco`
-21  d4ce61e      bank    76    sign-off (PASS)       +97.9     0         +5.7   0          0     149.4 x 118.8 um, 56.1%    :doc:`r11_top_hold_eco`
-21  d4ce61e      top     76    sign-off (PASS)       +78.4     0         +10.8  0          0     627.6 x 330.48 um, 74%     :doc:`r11_top_hold_eco`
-=== ============ ======= ===== ===================== ========= ========= ====== ========== ===== =========================== ===============================
+=== ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
+run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold   overflow  DRC    area                           record
+=== ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
+1   066233e      bank    64    detailed placement    +40.8     0         --     0.099      --     144 x 116.64 um, 54.5%         :doc:`r01_bank_first_placement`
+2   124acf9      bank    64-88 detailed placement    (sweep)   --        --     --         --     see record                     :doc:`r02_regions_sweep`
+3   d325f1e      top     64    detailed placement    -98       -3.0      --     --         --     606 x 311.04 um                :doc:`r03_top_first_placement`
+4   cd084f4      top     64    detailed placement    -36.5     -0.115    --     --         --     606 x 311.04 um                :doc:`r03_top_first_placement`
+5   e402d75      bank    76    detailed placement    +54.4     0         --     0.099      --     149.4 x 118.8 um, 54.1%        :doc:`r04_regions_76`
+6   e402d75      top     76    detailed placement    +5.3      0         --     0.099      --     627.6 x 315.36 um              :doc:`r04_regions_76`
+7   5ab64f4      bank    76    final, GDS            +67.4     0         +4.4   0          0      149.4 x 118.8 um, 56.1%        :doc:`r05_bank_route`
+8   203ec33      bank    76    sign-off              +97.9     0         +5.7   0          0      149.4 x 118.8 um, 56.1%        :doc:`r06_bank_signoff`
+9   9a80639      top     76    detailed route        -119      --        +7.2   26,966     --     627.6 x 315.36 um              :doc:`r07_top_route`
+10  9a80639      top     76    global route          -166      --        +2.9   75         --     627.6 x 330.48 um              :doc:`r07_top_route`
+11  9a80639      top     76    global route          -197      --        +6.3   47         --     627.6 x 330.48 um              :doc:`r07_top_route`
+12  c1356a3      top     76    detailed route        -196      --        +5.2   10         5,855  627.6 x 330.48 um              :doc:`r07_top_route`
+13  c1356a3      top     76    detailed route        -185      --        +8.1   0          6,337  627.6 x 330.48 um              :doc:`r07_top_route`
+14  a31c785      top     76    final, GDS            +37.8     0         -27.8  0          0      627.6 x 330.48 um, 75%         :doc:`r07_top_route`
+15  88c95b7      bank    76    sign-off (PASS)       +97.9     0         +5.7   0          0      149.4 x 118.8 um, 56.1%        :doc:`r09_bank_signoff_pass`
+16  a31c785      top     76    sign-off (partial)    -85.0     -0.178    +6.9   0          73,319 627.6 x 330.48 um, 75%         :doc:`r08_top_signoff`
+17  534d8b4      top     76    final, GDS            +120.5    0         -32.3  0          0      627.6 x 330.48 um, 74%         :doc:`r10_top_signoff_fixes`
+18  2360b81      top     76    final, GDS            +82.2     0         -25.3  0          0      627.6 x 330.48 um, 74%         :doc:`r10_top_signoff_fixes`
+18  2360b81      top     76    sign-off (partial)    +84.5     0         +7.3   0          0      627.6 x 330.48 um, 74%         :doc:`r10_top_signoff_fixes`
+19  cd0a026      top     76    final, GDS            +62.9     0         -31.6  0          0      627.6 x 330.48 um, 74%         :doc:`r10_top_signoff_fixes`
+19  cd0a026      top     76    sign-off              +112.0    0         -4.9   0          0      627.6 x 330.48 um, 74%         :doc:`r10_top_signoff_fixes`
+20  5c7d6d8      top     76    final, GDS (= run 19) +62.9     0         -31.6  0          0      627.6 x 330.48 um, 74%         :doc:`r10_top_signoff_fixes`
+21  2ad296d      top     76    hold ECO, GDS         +67.2     0         +11.1  0          0      627.6 x 330.48 um, 74%         :doc:`r11_top_hold_eco`
+21  d4ce61e      top     76    sign-off (levels)     +78.4     0         +10.8  0          0      627.6 x 330.48 um, 74%         :doc:`r11_top_hold_eco`
+21  d4ce61e      bank    76    sign-off (PASS)       +97.9     0         +5.7   0          0      149.4 x 118.8 um, 56.1%        :doc:`r11_top_hold_eco`
+21  d4ce61e      top     76    sign-off (PASS)       +78.4     0         +10.8  0          0      627.6 x 330.48 um, 74%         :doc:`r11_top_hold_eco`
+21  9dd1e1f      top     76    flat, flow SPEF       +66.3     0         +7.3   --         --     627.6 x 330.48 um, 74%         :doc:`r12_flat_signoff`
+21  9dd1e1f      top     76    flat, sign-off SPEF   +61.6     0         +7.0   --         --     627.6 x 330.48 um, 74%         :doc:`r12_flat_signoff`
+21  9dd1e1f      top     76    flat 1.0 ns, flow     +41.4     0         +7.3   --         --     627.6 x 330.48 um, 74%         :doc:`r12_flat_signoff`
+21  9dd1e1f      top     76    flat 1.0 ns, sign-off +36.7     0         +7.0   --         --     627.6 x 330.48 um, 74%         :doc:`r12_flat_signoff`
+21  069e105      top     76    hold buffer report    +76.1     0         +11.1  0          0      627.6 x 330.48 um, 74%         :doc:`r14_hold_buffers`
+21  2ec004b      top     76    trial, 11,783 out     +82.4     0         +5.3   --         0      627.6 x 330.48 um, 74%         :doc:`r14_hold_buffers`
+=== ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
    :hidden:
@@ -59,3 +65,5 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r08_top_signoff
    r10_top_signoff_fixes
    r11_top_hold_eco
+   r12_flat_signoff
+   r14_hold_buffers
