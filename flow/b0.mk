@@ -55,22 +55,16 @@ $(B0_BANK_DIR)/hiu_bank.lef: $(B0_BANK_DIR)/6_final.odb flow/bank/abstract.tcl
 
 $(B0_BANK_DIR)/hiu_bank_shapes.lef: $(B0_BANK_DIR)/hiu_bank.lef
 
-# The bank's views at the new period, from B0's extraction with the cut
-# layers' resistance, each corner in a session of its own and from
-# constraints without driving cells
-B0_BANK_VIEW_SDC := $(B0_TOP_DIR)/bank_views.sdc
+# The bank's views at the new period come from the correlated stage on B0's
+# bank (flow/correlate.mk): its extraction with the cut layers' resistance,
+# each corner in a session of its own, from constraints without driving cells.
+# A copy is renewed only when its content changes.
+.PHONY: b0-bank-correlated
+b0-bank-correlated: $(B0_BANK_DIR)/6_final.odb
+	@$(MAKE) --no-print-directory correlate-bank-views CORRELATE_BANK_DIR=$(B0_BANK_DIR) CORRELATE_CORE_PERIOD=$(B0_CORE_PERIOD)
 
-$(B0_BANK_VIEW_SDC): constraints/hiu_bank_func.sdc
-	@mkdir -p $(@D)
-	@{ echo "set core_period $(B0_CORE_PERIOD)"; grep -v '^[[:space:]]*set_driving_cell' $<; } > $@.new
-	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
-
-$(B0_BANK_DIR)/hiu_bank_%.lib: $(B0_BANK_DIR)/6_final.odb $(B0_BANK_DIR)/6_final.spef $(B0_BANK_VIEW_SDC) flow/bank/timing_view.tcl
-	@echo "hiu_bank: B0 $* timing view"
-	@DESIGN=hiu_bank INPUT_DB=$< SPEF=$(B0_BANK_DIR)/6_final.spef SDC=$(B0_BANK_VIEW_SDC) VIEW_NAME=hiu_bank_$* OUTPUT_LIB=$@ \
-	    LIB_FILES="$(strip $(call corner_lib_files,$(view_corner_$*)))" \
-	    $(PNR_RUN) flow/bank/timing_view.tcl > $(B0_BANK_DIR)/logs/view_$*.log 2>&1 \
-	    || { tail -n 30 $(B0_BANK_DIR)/logs/view_$*.log; rm -f $@; exit 1; }
+$(B0_BANK_DIR)/hiu_bank_%.lib: b0-bank-correlated
+	@cmp -s $(B0_BANK_DIR)/correlate/hiu_bank_$*.lib $@ || cp $(B0_BANK_DIR)/correlate/hiu_bank_$*.lib $@
 
 B0_BANK_VIEWS := $(foreach corner,slow fast typical,$(B0_BANK_DIR)/hiu_bank_$(corner).lib)
 
