@@ -14,6 +14,8 @@ B0_CORE_PERIOD := 1000
 B0_LIMITS := CELL_LIMIT_PCT=4 SLVT_LIMIT_PCT=32
 
 # $(call b0_round,LEVEL,A0_DIR,DROPPED_CELLS,LIBRARIES)
+# An untouched round copies A0's files with their dates, so the database is
+# touched to stand newer than its inputs.
 define b0_round
 	@mkdir -p $(@D)/logs $(@D)/reports
 	@echo "hiu_$(1): B0 timing ECO"
@@ -25,6 +27,7 @@ define b0_round
 	$(PNR_RUN) flow/common/timing_eco.tcl > $(@D)/logs/6_eco.log 2>&1 \
 	    || { tail -n 30 $(@D)/logs/6_eco.log; rm -f $@; exit 1; }; \
 	grep -h "^eco:" $(@D)/logs/6_eco.log; \
+	touch $@; \
 	echo "6_eco $$(( $$(date +%s) - start )) s" >> $(@D)/logs/run_times.txt
 endef
 
