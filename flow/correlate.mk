@@ -57,7 +57,7 @@ correlate_needs_top = $(if $(filter $(abspath $(correlate_dir_bank)),$(abspath $
 # holds a final DEF, and only when its content or the scripts change.
 define correlate_digest
 	@mkdir -p $(@D)
-	@set -o pipefail; { echo $(2); cat $(1); } | sha256sum > $@.new
+	@set -o pipefail; { echo $(2); cat $(1); } | sha256sum > $@.new || { rm -f $@.new; exit 1; }
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 endef
 
