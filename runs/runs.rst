@@ -49,6 +49,8 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 21  9dd1e1f      top     76    flat 1.0 ns, sign-off +36.7     0         +7.0   --         --     627.6 x 330.48 um, 74%         :doc:`r12_flat_signoff`
 21  069e105      top     76    hold buffer report    +76.1     0         +11.1  0          0      627.6 x 330.48 um, 74%         :doc:`r14_hold_buffers`
 21  2ec004b      top     76    trial, 11,783 out     +82.4     0         +5.3   --         0      627.6 x 330.48 um, 74%         :doc:`r14_hold_buffers`
+21  180c694      bank    76    correlated timing     +97.9     0         +5.7   --         --     149.4 x 118.8 um, 56.1%        :doc:`r13_correlation`
+21  180c694      top     76    correlated timing     +78.4     0         +10.8  --         --     627.6 x 330.48 um, 74%         :doc:`r13_correlation`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -66,4 +68,5 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r10_top_signoff_fixes
    r11_top_hold_eco
    r12_flat_signoff
+   r13_correlation
    r14_hold_buffers
