@@ -211,10 +211,13 @@ ifneq ($(FLAT_SIGNOFF_BANK),)
 FLAT_BANK_NETLIST := $(FLAT_SIGNOFF_BANK)/layout/final.v
 FLAT_BANK_SPEF := $(FLAT_SIGNOFF_BANK)/parasitics/SS.spef
 endif
+# Otherwise the parasitics are the correlated stage's (make correlate), which
+# equal sign-off's; the final stages' own extraction gives the nets 7 to 8%
+# more capacitance.
 FLAT_TOP_NETLIST ?= $(TOP_DIR)/6_final.v
-FLAT_TOP_SPEF ?= $(TOP_DIR)/6_final.spef
+FLAT_TOP_SPEF ?= $(TOP_DIR)/correlate/hiu_top.spef
 FLAT_BANK_NETLIST ?= $(BANK_DIR)/6_final.v
-FLAT_BANK_SPEF ?= $(BANK_DIR)/6_final.spef
+FLAT_BANK_SPEF ?= $(BANK_DIR)/correlate/hiu_bank.spef
 FLAT_CORE_PERIOD ?=
 FLAT_MODES := func shift
 
