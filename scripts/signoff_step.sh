@@ -18,6 +18,14 @@ if python3 scripts/kept.py current $stamp > /dev/null; then
 fi
 rm -f $stamp
 
+# One run of a configuration at a time
+running=$out/$name.running
+if [ -f $running ] && kill -0 "$(cat $running)" 2> /dev/null; then
+    echo "$name: a run is in progress (process $(cat $running))"
+    exit 1
+fi
+echo $$ > $running
+
 # Peak memory of the whole machine during the run, sampled every 20 s
 memory=$out/$name.memory
 echo 0 > $memory
@@ -26,7 +34,7 @@ echo 0 > $memory
     if [ "$used" -gt "$peak" ]; then peak=$used; echo $peak > $memory; fi
   done ) &
 sampler=$!
-trap 'kill $sampler 2> /dev/null' EXIT
+trap 'kill $sampler 2> /dev/null; rm -f $running' EXIT
 
 start=$(date +%s)
 signoff run $config -j $threads --record > $out/$name.log 2>&1
