@@ -93,14 +93,35 @@ ring_clk   FF     314 to 342 ps     333 to 341 ps      313 to 342 ps     317 ps
 ========== ====== ================= ================== ================= ===========
 
 The reference column is the mean over the top's own registers, which is how
-the sign-off run and the hand-off SDC count it. The register that
-``build/handoff/hiu_top_func.sdc`` of run 21 names for the core clock
-(``g_link[0].u_link_input.g_entry[3].entry_bank[0]``) arrives at 571 ps at
-SS and 344 ps at FF on the sign-off extraction, and the ring clock's
-(``u_registers.g_entry[13].entry[0]``) at 523 ps and 317 ps. A flat chip-level
-run that sources the sign-off helpers instead of this SDC counts the banks'
-registers too and puts the core clock's mean 10 ps earlier at SS (560 ps)
-and 3.5 ps earlier at FF (344 ps).
+the sign-off run and the hand-off SDC files count it. The SDC files of both
+steppings name the same reference registers in both modes:
+
+========== ========== ============================================== ========== ==========
+level      clock      reference register                             SS         FF
+========== ========== ============================================== ========== ==========
+hiu_top    core_clk   ``g_link[2].u_link_input.occupied[0]``         570.4 ps   348.9 ps
+hiu_top    ring_clk   ``u_registers.g_entry[73].entry[8]``           524.1 ps   317.3 ps
+hiu_bank   core_clk   ``u_write.g_sram[3].data[18]``                 258.2 ps   148.8 ps
+hiu_bank   ring_clk   ``u_registers.g_entry[60].entry[0]``           198.7 ps   111.2 ps
+========== ========== ============================================== ========== ==========
+
+We measured these arrivals on sign-off's own netlists and extraction of run
+21, in one OpenSTA session per corner, each figure the middle of the
+register's early and late arrival. The top's rows were timed flat, with the
+bank's netlist and SPEF read into every bank, and the bank's rows on the
+bank alone, from its own clock pin, which is how the bank's SDC counts them
+(OpenROAD gives the bank the same figures). Inside the block the bank's core
+clock register arrives at 542 to 565 ps at SS and 330 to 350 ps at FF,
+depending on the bank, and its ring clock register at 520 to 545 ps and 317
+to 336 ps. B0's sign-off runs extract the same parasitics (their SPEF files
+differ from run 21's only in the date line), and the same sessions on their
+files, with the core clock at 1,000 ps, give every register of both levels
+the same arrival to 0.001 ps, so the table holds for both steppings. The
+registers are chosen with the SS libraries alone, so the top's core clock
+register lies on the top's mean at SS and 1.8 ps after it at FF. A flat
+chip-level run that sources the sign-off helpers instead of this SDC counts
+the banks' registers too and puts the core clock's mean 10 ps earlier at SS
+(560 ps) and 3.5 ps earlier at FF (344 ps).
 
 Within a port group the registers behind the ports spread around the
 reference. For an input port a register later than the reference gives the
@@ -131,28 +152,74 @@ reference.
 Deliverables for each stepping
 ------------------------------
 
-The hand-off for each stepping is the GDS, the LEF abstract, a Liberty timing
-view for each corner, the final netlist, the SPEF and the SDC of each mode, all
-built by ``make`` from a clean checkout. Timing views of a partition are
-written with one corner loaded and from constraints without driving cells, so
-they hold no clock driver delay. ``make handoff`` writes them into
-``build/handoff``:
+Each stepping is handed over as one folder of views. ``make handoff`` writes
+A0's into ``build/handoff/a0`` and B0's into ``build/handoff/b0``, and
+``make handoff-a0`` or ``make handoff-b0`` writes one of them. Both build
+from a clean checkout, and ``make handoff-b0`` first brings B0's databases
+up to date (``make b0``). A build of both folders from routed layouts takes
+about 9 minutes.
 
-=========================== ================================================
-file                        content
-=========================== ================================================
-``hiu_top.gds``             the top with the banks' own layouts merged
-``hiu_top.lef``             abstract: every used layer blocked, pins open
-``hiu_top.v``               final netlist, banks as ``hiu_bank`` instances
-``hiu_top.spef``            the top's extracted parasitics
-``hiu_top_slow.lib``        timing view at SS, 0.63 V, 100 C
-``hiu_top_fast.lib``        timing view at FF
-``hiu_top_typical.lib``     timing view at TT
-``hiu_top_func.sdc``        functional constraints as timed on the layout
-``hiu_top_shift.sdc``       scan shift constraints as timed on the layout
-=========================== ================================================
+A0 is run 21's layout, the build at commit ``2ad296d`` in which the top
+had its hold ECO, with the core clock at 1,041.6 ps (960 MHz). B0 is the
+timing ECO round of ``flow/b0.mk`` on those databases, with the core clock
+at 1,000 ps. At that period both levels met timing without a change (bank
+setup +55.1 ps at SS and hold +4.1 ps at FF, top +49.4 ps and +11.1 ps, in
+the round's own report), so the round touched no cell. B0's DEF and
+netlists are therefore A0's byte for byte, which ``make b0-frozen`` checks.
 
-The SDC files give every port budget against an explicit reference register
-(``-reference_pin``), so they read without the sign-off command's helpers.
-The bank's own views (``build/hiu_bank/hiu_bank.lef`` and one Liberty file per
-corner) come from ``make bank-final``.
+====================================================================== ========================================================== ===================
+file                                                                   content                                                    ports timed from
+====================================================================== ========================================================== ===================
+``hiu_top.gds``                                                        the top with the banks' own layouts merged in
+``hiu_top.lef``                                                        abstract: every used layer blocked, pins open
+``hiu_top.v``                                                          final netlist, banks as ``hiu_bank`` instances
+``hiu_top_SS.spef``, ``hiu_top_FF.spef``, ``hiu_top_TT.spef``          the top's parasitics, one extraction under three names
+``hiu_top_slow.lib``                                                   timing view at SS (0.63 V, 100 C)                          clock pins
+``hiu_top_fast.lib``                                                   timing view at FF (0.77 V, 0 C)                            clock pins
+``hiu_top_typical.lib``                                                timing view at TT (0.70 V, 25 C)                           clock pins
+``hiu_top_func.sdc``                                                   functional constraints as timed on the layout              reference registers
+``hiu_top_shift.sdc``                                                  scan shift constraints as timed on the layout              reference registers
+``hiu_bank.gds``                                                       the bank's layout
+``hiu_bank.lef``                                                       abstract: every used layer blocked, pins open
+``hiu_bank.v``                                                         the bank's final netlist
+``hiu_bank_SS.spef``, ``hiu_bank_FF.spef``, ``hiu_bank_TT.spef``       the bank's parasitics, one extraction under three names
+``hiu_bank_slow.lib``, ``hiu_bank_fast.lib``, ``hiu_bank_typical.lib`` the bank's timing views at SS, FF and TT                   clock pins
+``hiu_bank_func.sdc``, ``hiu_bank_shift.sdc``                          the bank's constraints of each mode as timed on the layout reference registers
+====================================================================== ========================================================== ===================
+
+The SRAMs have no layout in the platform, so they are empty cells in both
+GDS files.
+
+Both levels are extracted once, by OpenROAD with the cut layers' resistance
+(``flow/correlate.mk``), because the kit has one set of extraction rules and
+none per corner. That one file is written under each corner's name. Each
+level's SPEF equals the ``parasitics/SS.spef`` of run 21's sign-off run
+apart from its date line, so the views rest on the extraction that sign-off
+timed. The top's SPEF holds the top's nets only, and a flat run reads the
+bank's into every instance (``read_spef -path u_bank0`` and so on).
+
+The Liberty files are timing models of the routed layouts, written from that
+extraction with one corner's libraries loaded in each session. They are
+written from the functional constraints without driving cells, so every arc
+counts from the edge at the block's clock pin (``core_clk``, ``ring_clk``),
+with the clock tree's insertion delay inside the arc and no clock driver
+delay. The top's views see each bank as the bank's view of the same corner.
+The models leave out crosstalk. The SRAM has a typical-only Liberty view,
+which the bank's constraints derate by 10% at every corner (0.9 early, 1.1
+late). Every arc through an SRAM, in the bank's views and in the top's, is
+therefore an estimate. The views hold no power data.
+
+The SDC files are each mode's constraints as the timer holds them on the
+final database at the stepping's core period, written after the extraction
+has been read. Every port budget is given against one register of its clock
+(``-reference_pin``), the one whose clock arrival is nearest the mean of the
+level's registers, chosen with the SS libraries on the routed wires. The
+files therefore read without the sign-off command's helpers. Clock arrival
+and skew, above, names the registers and gives their arrivals.
+
+In a build of both folders, B0's differs from A0's only where the period
+enters. The functional SDC files of both levels carry the 1,000 ps clock and
+the budgets that scale with it, and the top's timing views differ in the
+last digit of a few values. The netlists, abstracts, shift SDC files and the
+bank's timing views are the same files, and the GDS and SPEF files differ
+only in their dates.
