@@ -50,11 +50,16 @@ $(B0_BANK_DIR)/6_final.gds: $(B0_BANK_DIR)/6_final.def flow/common/merge_gds.py
 	    --lef $(LEF_FILES) --gds $(BANK_GDS_FILES) --empty fakeram_256x128 --out $@ \
 	    > $(B0_BANK_DIR)/logs/6_final_gds.log 2>&1 || { tail -n 20 $(B0_BANK_DIR)/logs/6_final_gds.log; rm -f $@; exit 1; }
 
+# The abstracts are replaced only when their content changes, so that the
+# layouts and sign-off runs behind them stand.
+replace_if_changed = if cmp -s $(1).new $(1); then rm -f $(1).new; else mv -f $(1).new $(1); fi
+
 $(B0_BANK_DIR)/hiu_bank.lef: $(B0_BANK_DIR)/6_final.odb flow/bank/abstract.tcl
 	@echo "hiu_bank: B0 abstract"
-	@INPUT_DB=$< OUTPUT_LEF=$@ OUTPUT_SHAPES_LEF=$(B0_BANK_DIR)/hiu_bank_shapes.lef DESIGN=hiu_bank SDC=constraints/hiu_bank_func.sdc \
+	@INPUT_DB=$< OUTPUT_LEF=$@.new OUTPUT_SHAPES_LEF=$(B0_BANK_DIR)/hiu_bank_shapes.lef.new DESIGN=hiu_bank SDC=constraints/hiu_bank_func.sdc \
 	    $(PNR_RUN) flow/bank/abstract.tcl > $(B0_BANK_DIR)/logs/abstract.log 2>&1 \
-	    || { tail -n 30 $(B0_BANK_DIR)/logs/abstract.log; rm -f $@; exit 1; }
+	    || { tail -n 30 $(B0_BANK_DIR)/logs/abstract.log; rm -f $@.new; exit 1; }
+	@$(call replace_if_changed,$@); $(call replace_if_changed,$(B0_BANK_DIR)/hiu_bank_shapes.lef)
 
 $(B0_BANK_DIR)/hiu_bank_shapes.lef: $(B0_BANK_DIR)/hiu_bank.lef
 
@@ -79,7 +84,8 @@ B0_TOP_BANK_LEF := $(B0_TOP_DIR)/hiu_bank.lef
 
 $(B0_TOP_BANK_LEF): $(B0_BANK_DIR)/hiu_bank.lef $(B0_BANK_DIR)/hiu_bank_shapes.lef flow/top/bank_abstract.tcl
 	@mkdir -p $(@D)
-	tclsh flow/top/bank_abstract.tcl $(B0_BANK_DIR)/hiu_bank.lef $(B0_BANK_DIR)/hiu_bank_shapes.lef $@
+	tclsh flow/top/bank_abstract.tcl $(B0_BANK_DIR)/hiu_bank.lef $(B0_BANK_DIR)/hiu_bank_shapes.lef $@.new
+	@$(call replace_if_changed,$@)
 
 $(B0_TOP_DIR)/digest/eco: $(TOP_DIR)/6_final.def $(TOP_DIR)/6_final.v $(B0_TOP_BANK_LEF) \
     $(B0_BANK_DIR)/hiu_bank_slow.lib $(B0_BANK_DIR)/hiu_bank_fast.lib constraints/hiu_top_func.sdc $(B0_ECO_COMMON) FORCE

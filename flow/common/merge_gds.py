@@ -74,7 +74,10 @@ def main():
     if faults:
         sys.exit(1)
 
-    merged.write(args.out)
+    # No dates in the file, so that a layout written again is the same file
+    options = db.SaveLayoutOptions()
+    options.gds2_write_timestamps = False
+    merged.write(args.out, options)
     print(f"wrote {args.out}: {merged.cells()} cells")
 
 

@@ -54,7 +54,9 @@ empty = sorted(
 if empty:
     sys.exit(f"merge_gds: no layout for {len(empty)} cells: {' '.join(empty[:10])}")
 
+# No dates in the file, so that a layout written again is the same file
 save = db.SaveLayoutOptions()
+save.gds2_write_timestamps = False
 save.select_cell(top.cell_index())
 layout.write(os.environ["OUTPUT_GDS"], save)
 print(f"merge_gds: {top.name} with {len(used)} cells written to {os.environ['OUTPUT_GDS']}")
