@@ -51,6 +51,12 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 21  2ec004b      top     76    trial, 11,783 out     +82.4     0         +5.3   --         0      627.6 x 330.48 um, 74%         :doc:`r14_hold_buffers`
 21  180c694      bank    76    correlated timing     +97.9     0         +5.7   --         --     149.4 x 118.8 um, 56.1%        :doc:`r13_correlation`
 21  180c694      top     76    correlated timing     +78.4     0         +10.8  --         --     627.6 x 330.48 um, 74%         :doc:`r13_correlation`
+21  c606147      bank    76    sign-off (PASS)       +97.9     0         +5.7   0          0      149.4 x 118.8 um, 56.1%        :doc:`r15_b0_round1`
+21  c606147      top     76    sign-off (PASS)       +78.4     0         +10.8  0          0      627.6 x 330.48 um, 74%         :doc:`r15_b0_round1`
+22  c69449b      bank    76    B0 ECO, 1.0 ns        +55.1     0         +4.1   --         --     149.4 x 118.8 um, 56.1%        :doc:`r15_b0_round1`
+22  c69449b      top     76    B0 ECO, 1.0 ns        +49.4     0         +11.1  --         --     627.6 x 330.48 um, 74%         :doc:`r15_b0_round1`
+22  c606147      bank    76    sign-off (OPEN)       +60.6     0         +5.7   0          0      149.4 x 118.8 um, 56.1%        :doc:`r15_b0_round1`
+22  c606147      top     76    sign-off (OPEN)       +59.6     0         +10.8  0          0      627.6 x 330.48 um, 74%         :doc:`r15_b0_round1`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -70,3 +76,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r12_flat_signoff
    r13_correlation
    r14_hold_buffers
+   r15_b0_round1

@@ -15,6 +15,22 @@ hiu_bank,setup_slack_ns,0.097935
 hiu_bank,synth_cells,18430
 hiu_bank,timed_endpoints,33877
 hiu_bank,wire_length_um,274605
+hiu_bank_b0,bench_read_latency_cycles,4
+hiu_bank_b0,bench_records_per_cycle,6
+hiu_bank_b0,bench_release_latency_cycles,8
+hiu_bank_b0,cell_area_um2,4257.3
+hiu_bank_b0,core_area_um2,17738
+hiu_bank_b0,die_area_um2,17748.7
+hiu_bank_b0,excepted_endpoints,14338
+hiu_bank_b0,exceptions,13
+hiu_bank_b0,hold_slack_ns,0.005695
+hiu_bank_b0,max_delays_ns,19
+hiu_bank_b0,period_ns,1
+hiu_bank_b0,power_mw,23.5023
+hiu_bank_b0,setup_slack_ns,0.060635
+hiu_bank_b0,synth_cells,18430
+hiu_bank_b0,timed_endpoints,33877
+hiu_bank_b0,wire_length_um,274605
 hiu_top,bench_read_latency_cycles,4
 hiu_top,bench_records_per_cycle,6
 hiu_top,bench_release_latency_cycles,8
@@ -31,3 +47,19 @@ hiu_top,setup_slack_ns,0.078364
 hiu_top,synth_cells,45328
 hiu_top,timed_endpoints,73004
 hiu_top,wire_length_um,1.17183e+06
+hiu_top_b0,bench_read_latency_cycles,4
+hiu_top_b0,bench_records_per_cycle,6
+hiu_top_b0,bench_release_latency_cycles,8
+hiu_top_b0,cell_area_um2,12301.3
+hiu_top_b0,core_area_um2,207387
+hiu_top_b0,die_area_um2,207409
+hiu_top_b0,excepted_endpoints,27332
+hiu_top_b0,exceptions,17
+hiu_top_b0,hold_slack_ns,0.010761
+hiu_top_b0,max_delays_ns,15
+hiu_top_b0,period_ns,1
+hiu_top_b0,power_mw,202.323
+hiu_top_b0,setup_slack_ns,0.059644
+hiu_top_b0,synth_cells,45328
+hiu_top_b0,timed_endpoints,73004
+hiu_top_b0,wire_length_um,1.17183e+06
