@@ -116,13 +116,15 @@ Known weaknesses, found by the runs and by reasoning:
 - The B0 ECO stage's repair branch (repair, legalization, incremental
   routing, fill) has not run, since no round needed it.
 
-Figures come from commit `c606147`: the layouts of run 21 (A0, built
-at `2ad296d` and rebuilt since with the same DEF, MD5 `3b9346bf...`) and
-the B0 round of run 22, whose databases equal A0's; the sign-off runs of
-both steppings were made at commit `c606147` (every project file that the four runs read equals that commit's) on that build. The runs
-are listed in [runs/runs.rst](runs/runs.rst). Bench figures come from the
-bench run at the commit that carries this README. The sign-off command's own
-excerpts are in the run records.
+Figures come from commit `c606147`. The layouts are run 21's (A0, built at
+`2ad296d`, top DEF MD5 `3b9346bf...`) and the B0 round of run 22, whose
+databases equal A0's. A clean clone of commit `3c479e5` rebuilt both
+steppings in 5 min 49 s on 4 threads, with the same top DEF. The four
+sign-off runs were made on that build, and every project file that they read
+equals commit `c606147`'s. The runs are listed in
+[runs/runs.rst](runs/runs.rst). Bench figures come from the bench run at the
+commit that carries this README. The sign-off command's own excerpts are in
+the run records.
 
 | target | limit | A0, 960 MHz | B0, 1.0 GHz | run |
 |---|---|---|---|---|
