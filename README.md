@@ -120,8 +120,9 @@ Figures come from commit `c606147`. The layouts are run 21's (A0, built at
 `2ad296d`, top DEF MD5 `3b9346bf...`) and the B0 round of run 22, whose
 databases equal A0's. A clean clone of commit `3c479e5` rebuilt both
 steppings in 5 min 49 s on 4 threads, with the same top DEF. The four
-sign-off runs were made on that build, and every project file that they read
-equals commit `c606147`'s. The runs are listed in
+sign-off runs were made on the earlier clean rebuild of run 21 (commit
+`d4ce61e`, the same DEF) with B0 built beside it, and every project file
+that they read equals commit `c606147`'s. The runs are listed in
 [runs/runs.rst](runs/runs.rst). Bench figures come from the bench run at the
 commit that carries this README. The sign-off command's own excerpts are in
 the run records.
