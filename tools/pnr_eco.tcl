@@ -4,4 +4,5 @@
 # may change the clock tree, and rebuilt logic or copied registers would break
 # the frozen logic and tree.
 set ::eco_setup_options {-sequence {size buffer unbuffer vt_swap} -skip_last_gasp -skip_remap -copy_registers off}
-set ::eco_hold_options {-skip_last_gasp -copy_registers off}
+# Hold repair pads only the ends that miss, not every end up to a reserve.
+set ::eco_hold_options {-hold_missed_only -skip_last_gasp -copy_registers off}
