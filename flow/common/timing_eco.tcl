@@ -133,7 +133,12 @@ if {[dict get $before setup] < $setup_margin || [dict get $before hold] < $hold_
     if {[dict get $before setup] < $setup_margin} {
         repair_timing -setup -setup_margin $setup_margin {*}$::eco_setup_options
     }
-    repair_timing -hold -hold_margin $hold_margin {*}$::eco_hold_options
+
+    # Hold is repaired only where a corner misses its margin, after setup.
+    set repaired [slack_figures]
+    if {[dict get $repaired hold] < $hold_margin || [dict get $repaired hold_slow] < $hold_margin} {
+        repair_timing -hold -hold_margin $hold_margin {*}$::eco_hold_options
+    }
 
     # Only new and resized cells move in legalisation.
     foreach inst [$block getInsts] {
