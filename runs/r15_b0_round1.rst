@@ -65,13 +65,16 @@ bank, ECO stage's extraction  +55.1 ps    --          +4.1 ps      +24.4 ps
 bank, correlated stage        +60.6 ps    +121.6 ps   +5.7 ps      +20.7 ps
 bank, sign-off (B0 config)    +60.6 ps    +121.6 ps   +5.7 ps      +20.7 ps
 top, ECO stage's extraction   +49.4 ps    --          +11.1 ps     +35.2 ps
-top, correlated stage (SS)    +59.6 ps    --          --           +34.9 ps
+top, correlated stage         +59.6 ps    +213.1 ps   +10.8 ps     +34.9 ps
 top, sign-off (B0 config)     +59.6 ps    +213.1 ps   +10.8 ps     +34.9 ps
 ============================= =========== =========== ============ ============
 
-TNS is 0 at every corner in every row. The correlated stage of the top was
-stopped after its SS functional session, to leave memory to the two top
-sign-off runs.
+TNS is 0 at every corner in every row. The correlated stage of the top
+read B0's correlated bank views, as B0's sign-off configuration does. At TT
+it gives setup +162.6 ps and hold +21.1 ps, as sign-off does, and in the
+shift mode +3,185.8 ps and +10.8 ps at SS and FF. The ECO stage's own
+extraction and timing, by the layout tool, read 5 to 10 ps lower on setup
+than the correlated stage and sign-off.
 
 Sign-off
 --------
@@ -191,6 +194,17 @@ What failed or went unchecked
   the start, since the command's OpenROAD can't read the router's database.
   ``make b0-frozen`` stands in: B0's DEF and netlist equal A0's byte for
   byte, and it fails on a copy with one cell moved.
-- The repair branch of the stage (repair, legalization, incremental
-  routing and fill) did not run, since nothing missed; it is untested.
-- The top's correlated stage ran only its SS functional session at 1,000 ps.
+- The repair branch of the stage did not run in round 1, since nothing
+  missed. A scratch trial ran it on the bank at 900 ps, in a copy of the
+  build that nothing else reads (``make BUILD=<copy> B0_CORE_PERIOD=900``).
+  Setup went from -44.9 to -22.7 ps at SS by sizing and RVT/LVT swaps, with
+  1 buffer added and 93 cells resized (94 of 965). No A0 cell moved in
+  legalization, the router took 1,364 nets again and ended with no
+  violation, and fill and the second extraction ran. The first try of that
+  trial also padded every hold end up to the repair's reserve, adding 717
+  buffers to ends that met their margin (869 cells touched). The stage now
+  repairs hold only where a corner misses after the setup repair, and the
+  hook limits it to the ends that miss.
+- The stage swaps threshold voltages between RVT and LVT only: A0's
+  databases hold no SLVT masters, so a round that needs SLVT must read
+  their LEF first. No round has needed it.

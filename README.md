@@ -113,8 +113,10 @@ Known weaknesses, found by the runs and by reasoning:
   devices and treats the SRAMs as black boxes.
 - The top's own logic is far above its estimate: 45,336 cells synthesized
   and 89,275 as routed (run 21), half of them repair and hold buffers.
-- The B0 ECO stage's repair branch (repair, legalization, incremental
-  routing, fill) has not run, since no round needed it.
+- The B0 ECO stage's repair branch ran only in a scratch trial of the bank
+  at 900 ps (94 cells touched, setup -44.9 to -22.7 ps, no router
+  violation), since round 1 needed no change. Its threshold swaps are
+  between RVT and LVT only, as A0's databases hold no SLVT masters.
 
 Figures come from commit `c606147`. The layouts are run 21's (A0, built at
 `2ad296d`, top DEF MD5 `3b9346bf...`) and the B0 round of run 22, whose
