@@ -12,6 +12,22 @@ config=signoff/$name.toml
 out=build/signoff
 stamp=$out/$name.kept
 mkdir -p $out
+
+# A configuration with no row in signoff/pending and figures in the record
+# runs as a release (--release), whose record check compares its figures with
+# runs/signoff.csv; any other runs with --record and writes its figures there.
+# A release can't record, so its own rows of the record are one of its inputs.
+rows=$out/$name.record
+if [ "${SIGNOFF_RELEASE:-1}" = 1 ] && ! grep -q "^$name:" signoff/pending \
+    && grep -q "^$name," runs/signoff.csv; then
+    mode=--release
+    grep "^$name," runs/signoff.csv > $rows.new
+    if cmp -s $rows.new $rows; then rm -f $rows.new; else mv -f $rows.new $rows; fi
+else
+    mode=--record
+    rm -f $rows
+fi
+echo ${mode#--} > $out/$name.mode
 if python3 scripts/kept.py current $stamp > /dev/null; then
     echo "$name: kept from a run on the same inputs: $(python3 scripts/kept.py status $stamp)"
     exit 0
@@ -37,16 +53,18 @@ sampler=$!
 trap 'kill $sampler 2> /dev/null; rm -f $running' EXIT
 
 start=$(date +%s)
-signoff run $config -j $threads --record > $out/$name.log 2>&1
+signoff run $config -j $threads $mode > $out/$name.log 2>&1
 verdict=$(tail -n 1 $out/$name.log | grep -o '^SIGNOFF [A-Z]*')
 verdict=${verdict:-SIGNOFF ERROR}
 minutes=$(( ($(date +%s) - start) / 60 ))
-echo "$name: $verdict in $minutes min, machine memory at most $(cat $memory) MB"
+echo "$name: $verdict ($mode) in $minutes min, machine memory at most $(cat $memory) MB"
 
 # The configuration, what it includes, the pending list, the command itself
 # and the given files are inputs too.
 includes=$(sed -n 's/^include *= *"\(.*\)"/\1/p' $config)
 if [ -f $out/$name/report.json ]; then
-    python3 scripts/kept.py write $stamp "$verdict" --report $out/$name/report.json \
+    set -- "$@" $out/$name.mode
+    [ $mode = --release ] && set -- "$@" $rows
+    python3 scripts/kept.py write $stamp "$verdict (${mode#--})" --report $out/$name/report.json \
         $config $includes signoff/pending "$(command -v signoff)" "$@"
 fi

@@ -28,6 +28,8 @@ def main(argv):
         for check, result in report["checks"].items():
             print(f"{name:14s} {check:14s} {result['status'].upper()}")
         verdict = report["verdict"]
+        if report.get("release"):
+            verdict = f"{verdict} (release)"
         if report.get("not_run"):
             verdict = f"{verdict}, not run: {', '.join(report['not_run'])}"
         print(f"{name:14s} {'verdict':14s} SIGNOFF {verdict}")
