@@ -28,6 +28,9 @@ name = "hiu_bank"
 lef = "build/hiu_top/hiu_bank.lef"
 gds = "build/hiu_bank/6_final.gds"
 lib = { slow = "build/hiu_bank/hiu_bank_slow.lib", fast = "build/hiu_bank/hiu_bank_fast.lib", typical = "build/hiu_bank/hiu_bank_typical.lib" }
+# The bank's own A0 run. Named, since B0's bank has the same GDS and its run
+# stands beside this one under build/signoff.
+report = "build/signoff/hiu_bank/report.json"
 
 [[inserted]]
 hold = { scan_en = 0 }
