@@ -159,6 +159,11 @@ from a clean checkout, and ``make handoff-b0`` first brings B0's databases
 up to date (``make b0``). A build of both folders from routed layouts takes
 about 9 minutes.
 
+Release 1.0 is commit ``baa0678``. Its views are those that ``make handoff``
+writes from that commit's build (run 23, the release's ``make signoff`` from
+a clean clone), whose A0 layouts equal run 21's: the top's final DEF has
+the same MD5 (``3b9346bf...``).
+
 A0 is run 21's layout, the build at commit ``2ad296d`` in which the top
 had its hold ECO, with the core clock at 1,041.6 ps (960 MHz). B0 is the
 timing ECO round of ``flow/b0.mk`` on those databases, with the core clock
@@ -221,5 +226,8 @@ In a build of both folders, B0's differs from A0's only where the period
 enters. The functional SDC files of both levels carry the 1,000 ps clock and
 the budgets that scale with it, and the top's timing views differ in the
 last digit of a few values. The netlists, abstracts, shift SDC files and the
-bank's timing views are the same files, and the GDS and SPEF files differ
-only in their dates.
+bank's timing views are the same files, the GDS files are the same (they
+are written without dates), and the SPEF files differ only in their date
+lines. This was seen in a build of both folders at the release commit
+``baa0678`` from run 23's databases, whose GDS files equal run 23's byte
+for byte.

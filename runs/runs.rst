@@ -57,6 +57,10 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 22  c69449b      top     76    B0 ECO, 1.0 ns        +49.4     0         +11.1  --         --     627.6 x 330.48 um, 74%         :doc:`r15_b0_round1`
 22  c606147      bank    76    sign-off (OPEN)       +60.6     0         +5.7   0          0      149.4 x 118.8 um, 56.1%        :doc:`r15_b0_round1`
 22  c606147      top     76    sign-off (OPEN)       +59.6     0         +10.8  0          0      627.6 x 330.48 um, 74%         :doc:`r15_b0_round1`
+23  a70bac6      bank    76    release (PASS)        +97.9     0         +5.7   0          0      149.4 x 118.8 um, 56.1%        :doc:`r16_release`
+23  baa0678      top     76    release (PASS)        +78.4     0         +10.8  0          0      627.6 x 330.48 um, 74%         :doc:`r16_release`
+23  a70bac6      bank    76    B0 sign-off (OPEN)    +60.6     0         +5.7   0          0      149.4 x 118.8 um, 56.1%        :doc:`r16_release`
+23  a70bac6      top     76    B0 sign-off (OPEN)    +59.6     0         +10.8  0          0      627.6 x 330.48 um, 74%         :doc:`r16_release`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -77,3 +81,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r13_correlation
    r14_hold_buffers
    r15_b0_round1
+   r16_release
