@@ -297,53 +297,87 @@ utilization:
 	$(call fail_on_cases,tests/cases/utilization_*.def,util_case_command)
 
 # Hold buffers
-# The routed top's hold buffers by path class, clock gate and the stage that
+# A routed level's hold buffers by path class, clock gate and the stage that
 # added them, read from the final layout and the stage databases before it.
-# The clock-tree and global-route stages are also timed on their own
-# estimate without the buffers that each added. The databases are read, never
-# made here, and a missing one fails the report, such as
+# Each trial times one stage's database on that stage's own estimate without
+# the buffers that it added. The databases are read, never made here, and a
+# missing one fails the report, such as
 #   make hold-buffer-report BUILD=<scratch> HOLD_TOP_DIR=<top build> HOLD_BANK_DIR=<bank build>
-HOLD_DIR := $(CHECK_DIR)/hold_buffers
+#   make hold-buffer-report BUILD=<scratch> HOLD_LEVEL=bank HOLD_BANK_DIR=<bank build>
+# Another stepping names its own stages and constraints, and its trials or none, such as
+#   make hold-buffer-report HOLD_LEVEL=bank HOLD_BANK_DIR=build/c0/hiu_bank HOLD_SDC=build/c0/hiu_bank_func.sdc HOLD_TRIALS= \
+#       HOLD_STAGES="4_1_clock_tree 4_2_scan_stitch 4_3_tree_repair 5_1_global_route 5_2_detail_route 5_3_hold_eco 5_4_fill"
+HOLD_LEVEL ?= top
 HOLD_TOP_DIR ?= $(TOP_DIR)
 HOLD_BANK_DIR ?= $(BANK_DIR)
-HOLD_DB ?= $(HOLD_TOP_DIR)/6_final.odb
-HOLD_SPEF ?= $(HOLD_TOP_DIR)/6_final.spef
-HOLD_SDC ?= $(HOLD_TOP_DIR)/1_synth.sdc
-HOLD_STAGES := 4_2_clock_tree 5_1_global_route 5_2_detail_route 5_3_hold_eco
-HOLD_TRIALS := 4_2_clock_tree:placement 5_1_global_route:global_routing
+HOLD_DIR ?= $(CHECK_DIR)/hold_buffers/$(HOLD_LEVEL)
+hold_level_dir_top = $(HOLD_TOP_DIR)
+hold_level_dir_bank = $(HOLD_BANK_DIR)
+hold_level_dir = $(hold_level_dir_$(HOLD_LEVEL))
+HOLD_DB ?= $(hold_level_dir)/6_final.odb
+HOLD_SPEF ?= $(hold_level_dir)/6_final.spef
+HOLD_SDC ?= $(hold_level_dir)/1_synth.sdc
 HOLD_PATTERN := hold*
-# The flow's hold margin, and what the hold ECO adds on the input ports (ps)
-HOLD_MARGIN_PS := 5
-HOLD_PORT_EXTRA_PS := 10
 
-hold_slow_libs = $(LIB_FILES) $(HOLD_BANK_DIR)/hiu_bank_slow.lib
-hold_fast_libs = $(call corner_lib_files,FF) $(HOLD_BANK_DIR)/hiu_bank_fast.lib
+# Stages and trials
+hold_stages_top := 4_2_clock_tree 5_1_global_route 5_2_detail_route 5_3_hold_eco
+hold_stages_bank := 4_2_tree_repair 5_1_global_route 5_2_detail_route
+hold_trials_top := 4_2_clock_tree:placement 5_1_global_route:global_routing
+hold_trials_bank := 4_2_tree_repair:placement 5_1_global_route:global_routing
+HOLD_STAGES ?= $(hold_stages_$(HOLD_LEVEL))
+HOLD_TRIALS ?= $(hold_trials_$(HOLD_LEVEL))
+
+# Margins (ps)
+# The flow's hold margin, and what the top's hold ECO adds on its input ports.
+# The bank's repair keeps 6 ps at every end and has no hold ECO.
+hold_margin_top := 5
+hold_margin_bank := 6
+hold_port_extra_top := 10
+hold_port_extra_bank := 0
+HOLD_MARGIN_PS ?= $(hold_margin_$(HOLD_LEVEL))
+HOLD_PORT_EXTRA_PS ?= $(hold_port_extra_$(HOLD_LEVEL))
+
+# Libraries
+# The top reads the bank's views. The bank's SRAM Liberty is in LIB_FILES and
+# FAST_LIB_FILES, and its 50 ps hold on every input holds at both corners.
+hold_views_top = $(HOLD_BANK_DIR)/hiu_bank_slow.lib $(HOLD_BANK_DIR)/hiu_bank_fast.lib
+hold_views_bank =
+hold_slow_libs_top = $(LIB_FILES) $(HOLD_BANK_DIR)/hiu_bank_slow.lib
+hold_fast_libs_top = $(call corner_lib_files,FF) $(HOLD_BANK_DIR)/hiu_bank_fast.lib
+hold_slow_libs_bank = $(LIB_FILES)
+hold_fast_libs_bank = $(FAST_LIB_FILES)
+hold_slow_libs = $(hold_slow_libs_$(HOLD_LEVEL))
+hold_fast_libs = $(hold_fast_libs_$(HOLD_LEVEL))
 hold_lists = $(foreach stage,$(1),$(stage) $(HOLD_DIR)/$(stage).names)
 
 # $(call hold_run,DATABASE,PARASITICS,FOLDER,STAGES,SETTINGS): one analysis
-hold_run = INPUT_DB=$(1) PARASITICS=$(2) OUTPUT_DIR=$(3) STAGE_LISTS="$(call hold_lists,$(4))" SDC=$(HOLD_SDC) \
-    LIB_FILES="$(strip $(hold_slow_libs))" FAST_LIB_FILES="$(strip $(hold_fast_libs))" \
+hold_run = LEVEL=$(HOLD_LEVEL) INPUT_DB=$(1) PARASITICS=$(2) OUTPUT_DIR=$(3) STAGE_LISTS="$(call hold_lists,$(4))" \
+    SDC=$(HOLD_SDC) LIB_FILES="$(strip $(hold_slow_libs))" FAST_LIB_FILES="$(strip $(hold_fast_libs))" \
     HOLD_PATTERN='$(HOLD_PATTERN)' HOLD_MARGIN=$(HOLD_MARGIN_PS) PORT_HOLD_EXTRA=$(HOLD_PORT_EXTRA_PS) \
     $(5) $(PNR_RUN) scripts/hold_buffers.tcl
 
 # Each case names, after its expected failure, the settings that replace the
-# report's own.
+# report's own. The cases named hold_buffers_bank_* run with HOLD_LEVEL=bank,
+# the others with the top.
 hold_case_command = $(call hold_run,$(HOLD_DB),$(HOLD_SPEF),$(HOLD_DIR)/case,,env $$(grep -E '^[A-Z_]+=' $$case))
+hold_cases_bank = $(wildcard tests/cases/hold_buffers_bank_*.env)
+hold_cases_top = $(filter-out $(hold_cases_bank),$(wildcard tests/cases/hold_buffers_*.env))
 
-.PHONY: hold-buffer-report hold-buffer-runs hold-buffer-broken
+.PHONY: hold-buffer-report hold-buffer-runs hold-buffer-broken hold-buffer-targets
 hold-buffer-report: hold-buffer-runs hold-buffer-broken
 
 hold-buffer-runs:
+	@case '$(HOLD_LEVEL)' in top|bank) ;; *) echo "FAIL hold buffers: HOLD_LEVEL is '$(HOLD_LEVEL)', not top or bank"; exit 1;; esac
 	@mkdir -p $(HOLD_DIR)
 	@missing=0; \
-	for file in $(HOLD_DB) $(HOLD_SPEF) $(HOLD_SDC) $(HOLD_BANK_DIR)/hiu_bank_slow.lib $(HOLD_BANK_DIR)/hiu_bank_fast.lib \
-	    $(foreach stage,$(HOLD_STAGES),$(HOLD_TOP_DIR)/$(stage).odb); do \
+	for file in $(HOLD_DB) $(HOLD_SPEF) $(HOLD_SDC) $(hold_views_$(HOLD_LEVEL)) \
+	    $(foreach stage,$(HOLD_STAGES),$(hold_level_dir)/$(stage).odb); do \
 	    if [ ! -s $$file ]; then echo "FAIL hold buffers: $$file is missing"; missing=1; fi; \
 	done; \
 	exit $$missing
 	@for stage in $(HOLD_STAGES); do \
 	    log=$(HOLD_DIR)/$$stage.names.log; \
-	    INPUT_DB=$(HOLD_TOP_DIR)/$$stage.odb HOLD_PATTERN='$(HOLD_PATTERN)' OUTPUT_LIST=$(HOLD_DIR)/$$stage.names \
+	    INPUT_DB=$(hold_level_dir)/$$stage.odb HOLD_PATTERN='$(HOLD_PATTERN)' OUTPUT_LIST=$(HOLD_DIR)/$$stage.names \
 	        $(PNR_RUN) scripts/hold_buffer_names.tcl > $$log 2>&1 || { tail -n 10 $$log; exit 1; }; \
 	    grep -h "hold buffers$$" $$log; \
 	done
@@ -352,12 +386,70 @@ hold-buffer-runs:
 	@grep -h "^hold buffers:" $(HOLD_DIR)/final.log
 	@$(foreach trial,$(HOLD_TRIALS), \
 	    stage=$(word 1,$(subst :, ,$(trial))); \
-	    $(call hold_run,$(HOLD_TOP_DIR)/$$stage.odb,$(word 2,$(subst :, ,$(trial))),$(HOLD_DIR)/$$stage,$(HOLD_STAGES),REMOVE_STAGE=$$stage) \
+	    $(call hold_run,$(hold_level_dir)/$$stage.odb,$(word 2,$(subst :, ,$(trial))),$(HOLD_DIR)/$$stage,$(HOLD_STAGES),REMOVE_STAGE=$$stage) \
 	        > $(HOLD_DIR)/$$stage.log 2>&1 || { tail -n 20 $(HOLD_DIR)/$$stage.log; exit 1; }; \
 	    grep -h "^hold buffers: trial" $(HOLD_DIR)/$$stage.log;)
 
 hold-buffer-broken:
-	$(call fail_on_cases,tests/cases/hold_buffers_*.env,hold_case_command)
+	$(call fail_on_cases,$(hold_cases_$(HOLD_LEVEL)),hold_case_command)
+
+# Targets on the totals
+# The report's summary.tsv against the limits that a stepping sets, such as
+#   make hold-buffer-targets HOLD_MAX_BUFFERS=5000 HOLD_MAX_CELLS=76000
+# A top's summary is held to HOLD_MAX_BUFFERS and HOLD_MAX_CELLS, a bank's to
+# HOLD_MAX_NON_SRAM (its buffers outside the SRAM inputs) and
+# HOLD_MAX_BANK_CELLS. An empty limit is not checked, but a missing summary, or
+# one with a line that does not parse or without its totals, fails.
+HOLD_SUMMARY ?= $(HOLD_DIR)/final/summary.tsv
+HOLD_MAX_BUFFERS ?=
+HOLD_MAX_CELLS ?=
+HOLD_MAX_NON_SRAM ?=
+HOLD_MAX_BANK_CELLS ?=
+
+hold_targets_awk = \
+    function limit(name, value, most, variable) { \
+        if (most == "") { print "hold buffer targets: " name " " value ", no limit (" variable " is empty)"; return } \
+        if (most !~ /^[0-9]+$$/) { print "FAIL hold buffer targets: " variable " is " most ", not a count"; failed = 1; return } \
+        if (value + 0 > most + 0) { print "FAIL hold buffer targets: " name " " value ", over the limit of " most " (" variable ")"; failed = 1; return } \
+        print "pass hold buffer targets: " name " " value ", limit " most " (" variable ")" \
+    } \
+    function unparsed(why) { print "FAIL hold buffer targets: " summary " line " FNR " cannot be parsed (" why "): " $$0; broken = 1 } \
+    /^\#/ { next } \
+    !header { if ($$0 == "class\tbuffers") header = 1; else unparsed("no header"); next } \
+    NF != 2 { unparsed(NF " fields"); next } \
+    $$1 == "level" { if ($$2 == "top" || $$2 == "bank") level = $$2; else unparsed("no level"); next } \
+    $$2 !~ /^[0-9]+$$/ { unparsed("no count"); next } \
+    $$1 == "total" { total = $$2; next } \
+    $$1 == "standard cells" { cells = $$2; next } \
+    { classes += $$2; if ($$1 == "SRAM inputs") sram = $$2 } \
+    END { \
+        if (broken) exit 1; \
+        if (!header || level == "" || total == "" || cells == "") { \
+            print "FAIL hold buffer targets: " summary " lacks its header, total, standard cells or level"; exit 1 } \
+        if (wanted != "" && level != wanted) { print "FAIL hold buffer targets: " summary " is of the " level ", not the " wanted; exit 1 } \
+        if (classes != total) { print "FAIL hold buffer targets: the classes in " summary " add up to " classes ", not the total " total; exit 1 } \
+        if (level == "top") { \
+            limit("hold buffers", total, max_buffers, "HOLD_MAX_BUFFERS"); \
+            limit("standard cells", cells, max_cells, "HOLD_MAX_CELLS") \
+        } else { \
+            limit("hold buffers outside the SRAM inputs", total - sram, max_non_sram, "HOLD_MAX_NON_SRAM"); \
+            limit("standard cells", cells, max_bank_cells, "HOLD_MAX_BANK_CELLS") \
+        } \
+        exit failed \
+    }
+
+# $(call hold_targets_run,SUMMARY,LEVEL,BUFFERS,CELLS,NON_SRAM,BANK_CELLS): the level and the limits may be empty
+hold_targets_run = test -s $(1) || { echo "FAIL hold buffer targets: $(1) is missing or empty"; exit 1; }; \
+    awk -F '\t' -v summary=$(1) -v wanted='$(2)' \
+    -v max_buffers='$(3)' -v max_cells='$(4)' -v max_non_sram='$(5)' -v max_bank_cells='$(6)' \
+    '$(hold_targets_awk)' $(1)
+
+# The cases are B0's figures and broken summaries against C0's targets.
+hold_targets_case_command = $(call hold_targets_run,$$case,,5000,76000,779,24142)
+
+hold-buffer-targets:
+	@$(call hold_targets_run,$(HOLD_SUMMARY),$(HOLD_LEVEL),$(HOLD_MAX_BUFFERS),$(HOLD_MAX_CELLS),$(HOLD_MAX_NON_SRAM),$(HOLD_MAX_BANK_CELLS))
+	$(call fail_on_cases,tests/cases/hold_buffer_targets_*.tsv,hold_targets_case_command)
 
 # Trial without the spare buffers
 # The report's spare buffers come out of a session of the routed layout
@@ -367,6 +459,7 @@ HOLD_TRIAL_DB ?= $(HOLD_TOP_DIR)/5_3_hold_eco.odb
 
 .PHONY: hold-buffer-trial
 hold-buffer-trial:
+	@test '$(HOLD_LEVEL)' = top || { echo "FAIL hold buffer trial: the trial takes the top's buffers only"; exit 1; }
 	@test -s $(HOLD_DIR)/final/spare.txt || { echo "FAIL hold buffer trial: run make hold-buffer-runs first"; exit 1; }
 	@INPUT_DB=$(HOLD_TRIAL_DB) SDC=$(HOLD_SDC) SPARE_LIST=$(HOLD_DIR)/final/spare.txt END_TABLE=$(HOLD_DIR)/final/ends.tsv \
 	    OUTPUT_DIR=$(HOLD_DIR)/trial LIB_FILES="$(strip $(hold_slow_libs))" FAST_LIB_FILES="$(strip $(hold_fast_libs))" \

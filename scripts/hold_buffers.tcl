@@ -1,6 +1,6 @@
-# Hold buffers of the routed top by path class, clock gate and stage
+# Hold buffers of a routed level by path class, clock gate and stage
 
-foreach name {INPUT_DB PARASITICS SDC LIB_FILES FAST_LIB_FILES OUTPUT_DIR HOLD_PATTERN HOLD_MARGIN PORT_HOLD_EXTRA} {
+foreach name {LEVEL INPUT_DB PARASITICS SDC LIB_FILES FAST_LIB_FILES OUTPUT_DIR HOLD_PATTERN HOLD_MARGIN PORT_HOLD_EXTRA} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         utl::error FLW 190 "hold buffers: $name is not set."
     }
@@ -18,14 +18,23 @@ foreach file $files {
 set out_dir $::env(OUTPUT_DIR)
 file mkdir $out_dir
 
+# Macros
+# The top's macros are the banks, and the bank's are its SRAMs.
+switch -- $::env(LEVEL) {
+    top { set macro_kind bank }
+    bank { set macro_kind SRAM }
+    default { utl::error FLW 185 "hold buffers: LEVEL is $::env(LEVEL), not top or bank." }
+}
+set unclocked_relation "port or $macro_kind"
+
 set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. flow common checks.tcl]
 
 # Design at both corners
 # An earlier stage's database is timed as that stage saw it: the constraints
-# first, then the estimate. The routed top reads its extraction first, as
-# the hold ECO and sign-off do, so that the port budgets count from the mean
-# clock arrival on the extracted tree.
+# first, then the estimate. A routed level reads its extraction first, as
+# the top's hold ECO and sign-off do, so that the port budgets count from the
+# mean clock arrival on the extracted tree.
 define_corners slow fast
 foreach lib $::env(LIB_FILES) {
     read_liberty -corner slow $lib
@@ -116,7 +125,7 @@ set stage_names [concat $stages {unlisted}]
 
 # Structure
 # A cell with a clock pin is a register, latch or clock gate, and a block
-# is a bank; both end a trace.
+# is a macro; both end a trace.
 proc sequential {master} {
     set name [$master getName]
     if {![dict exists $::sequential_masters $name]} {
@@ -153,7 +162,7 @@ proc net_ends {net} {
         set master [$inst getMaster]
         set pin [$inst getName]/[[$iterm getMTerm] getName]
         if {[$master isBlock]} {
-            lappend ends [list bank $pin]
+            lappend ends [list $::macro_kind $pin]
         } elseif {[sequential $master]} {
             lappend ends [list register $pin]
         } else {
@@ -191,7 +200,7 @@ proc net_starts {net} {
         set master [$inst getMaster]
         set pin [$inst getName]/[[$iterm getMTerm] getName]
         if {[$master isBlock]} {
-            lappend starts [list bank $pin]
+            lappend starts [list $::macro_kind $pin]
         } elseif {[sequential $master]} {
             lappend starts [list register $pin]
         } else {
@@ -269,6 +278,7 @@ proc port_class {port} {
         rd* { return "read port inputs" }
         rel* { return "release inputs" }
         ring* { return "ring inputs" }
+        wr_* - cnt_* - clr_* - core_reset { return "spine inputs" }
         scan_in* { return "scan shift" }
         default { return "other inputs" }
     }
@@ -294,6 +304,11 @@ proc path_class {start end} {
     if {[end_is_scan $end]} {
         return "scan shift"
     }
+    # Every SRAM input asks 50 ps of hold, so a path into one is a class of
+    # its own, whatever its start.
+    if {$end_kind eq "SRAM"} {
+        return "SRAM inputs"
+    }
     if {$start_kind eq "port"} {
         return [port_class $start_pin]
     }
@@ -304,6 +319,7 @@ proc path_class {start end} {
         register/bank { return "register to bank" }
         bank/register { return "bank to register" }
         bank/bank { return "bank to bank" }
+        SRAM/register { return "SRAM to register" }
     }
     set inst [[ord::get_db_block] findInst [file dirname $end_pin]]
     return "register to register, [lindex [clock_source $inst] 0]"
@@ -319,7 +335,7 @@ proc sta_term {pin} {
     set term $inst_name/[file tail $name]
     set inst [[ord::get_db_block] findInst $inst_name]
     if {$inst ne "NULL" && [[$inst getMaster] isBlock]} {
-        return [list bank $term]
+        return [list $::macro_kind $term]
     }
     return [list register $term]
 }
@@ -440,7 +456,7 @@ proc pin_object {term} {
 
 proc clock_relation {start end} {
     if {[lindex $start 0] ne "register" || [lindex $end 0] ne "register"} {
-        return "port or bank"
+        return $::unclocked_relation
     }
     set block [ord::get_db_block]
     lassign [clock_source [$block findInst [file dirname [lindex $start 1]]]] launch_root launch_gate launch_leaf
@@ -469,6 +485,7 @@ proc gate_group {end} {
     switch -- $kind {
         port { return "output port" }
         bank { return "bank pin" }
+        SRAM { return "SRAM pin" }
     }
     set gate [lindex [clock_source [[ord::get_db_block] findInst [file dirname $name]]] 1]
     return [index_pattern $gate]
@@ -602,7 +619,7 @@ proc median {values} {
 set no_gain {{row corner} {return 0.0}}
 # A lockup latch between leaves gives the shift path half a period.
 set lockup_gain {{row corner} {
-    if {[dict get $row class] ne "scan shift" || [dict get $row relation] in {"same leaf" "port or bank"}} {
+    if {[dict get $row class] ne "scan shift" || [dict get $row relation] in [list "same leaf" $::unclocked_relation]} {
         return 0.0
     }
     return 1.0
@@ -630,7 +647,7 @@ set models [dict create \
 # A lockup latch is counted for each end between leaves that still needs a buffer.
 set latches 0
 foreach row $end_rows {
-    if {[dict get $row class] eq "scan shift" && [dict get $row relation] ni {"same leaf" "port or bank"}
+    if {[dict get $row class] eq "scan shift" && [dict get $row relation] ni [list "same leaf" $unclocked_relation]
         && min([dict get $row bare_fast], [dict get $row bare_slow]) < $margin} {
         incr latches
     }
@@ -711,7 +728,7 @@ proc count_text {value} {
 }
 
 set summary [open $out_dir/summary.txt w]
-puts $summary "Hold buffers of [file tail $::env(INPUT_DB)], timed on $::env(PARASITICS)"
+puts $summary "Hold buffers of [$block getName] in [file tail $::env(INPUT_DB)], timed on $::env(PARASITICS)"
 puts $summary "[count_text [llength $rows]] hold buffers ($::env(HOLD_PATTERN)) among [count_text $std_cells] standard cells\n"
 
 # By stage
@@ -781,6 +798,9 @@ set lines {}
 foreach class [dict keys $ends_by_class] {
     set ends [dict get $ends_by_class $class]
     set buffered [lmap row $ends {if {[dict get $row hold_count_fast] == 0} continue; set row}]
+    if {[llength $buffered] == 0} {
+        continue
+    }
     set needless 0
     foreach row $buffered {
         set end_margin $margin
@@ -825,9 +845,14 @@ set lines {}
 foreach group [lsort [dict keys $groups]] {
     set arrivals [dict get $groups $group]
     set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    set ungated [dict get $groups [lindex [split $group /] 0]/ungated]
-    set ungated_mean [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
-    lappend lines [list $group [count_text [llength $arrivals]] [format %.1f $mean] [format %+.1f [expr {$mean - $ungated_mean}]] \
+    set against --
+    set ungated_group [lindex [split $group /] 0]/ungated
+    if {[dict exists $groups $ungated_group]} {
+        set ungated [dict get $groups $ungated_group]
+        set ungated_mean [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}]
+        set against [format %+.1f [expr {$mean - $ungated_mean}]]
+    }
+    lappend lines [list $group [count_text [llength $arrivals]] [format %.1f $mean] $against \
         [format %.1f [tcl::mathfunc::min {*}$arrivals]] [format %.1f [tcl::mathfunc::max {*}$arrivals]]]
 }
 puts $summary "Clock arrival at the registers by clock gate, ps at the fast corner"
@@ -867,14 +892,14 @@ puts $summary [table {relation pairs "buffered ends" buffers skew bare} $lines]\
 set cross_pairs 0
 set cross_buffers 0
 dict for {relation ends} $relations {
-    if {$relation ni {"same leaf" "port or bank"}} {
+    if {$relation ni [list "same leaf" $unclocked_relation]} {
         foreach row $ends {
             incr cross_buffers [dict get $row buffers]
         }
     }
 }
 dict for {relation pairs} $scan_pairs {
-    if {$relation ni {"same leaf" "port or bank"}} {
+    if {$relation ni [list "same leaf" $unclocked_relation]} {
         incr cross_pairs $pairs
     }
 }
@@ -927,6 +952,21 @@ foreach row $rows {
     }
     puts $file [join $line \t]
 }
+close $file
+
+# Totals for the targets
+set class_counts {}
+foreach row $rows {
+    dict incr class_counts [dict get $row class]
+}
+set file [open $out_dir/summary.tsv w]
+puts $file "class\tbuffers"
+foreach class $class_names {
+    puts $file "$class\t[dict get $class_counts $class]"
+}
+puts $file "total\t[llength $rows]"
+puts $file "standard cells\t$std_cells"
+puts $file "level\t$::env(LEVEL)"
 close $file
 
 set file [open $out_dir/spare.txt w]
