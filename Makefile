@@ -9,6 +9,7 @@ include tools/tools.mk
 -include flow/top.mk
 -include flow/correlate.mk
 -include flow/b0.mk
+-include flow/c0.mk
 -include flow/handoff.mk
 -include model/murphi/model.mk
 -include scripts/checks.mk

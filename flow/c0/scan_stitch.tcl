@@ -1,0 +1,405 @@
+source [file join [file dirname [info script]] .. common open.tcl]
+
+set block [ord::get_db_block]
+
+# Tree cells at their released places
+# The tree is rebuilt with the released settings on the released placement,
+# so it has the released cells. Each takes its place and orientation from the
+# released routed layout and stays locked there, so that the legalization
+# around the new hold buffers moves the other cells instead.
+proc tree_cells {} {
+    set cells {}
+    set nets {}
+    foreach port {core_clk ring_clk} {
+        lappend nets [[[ord::get_db_block] findBTerm $port] getNet]
+    }
+    while {[llength $nets] > 0} {
+        set net [lindex $nets 0]
+        set nets [lrange $nets 1 end]
+        foreach iterm [$net getITerms] {
+            if {![$iterm isInputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [dict exists $cells [$inst getName]]} {
+                continue
+            }
+            set outputs {}
+            set inputs {}
+            foreach term [$inst getITerms] {
+                if {[$term isOutputSignal]} {
+                    lappend outputs $term
+                } elseif {[$term isInputSignal]} {
+                    lappend inputs $term
+                }
+            }
+            set gate [string match ICG* [$master getName]]
+            set buffer [expr {[llength $inputs] == 1 && ![$master isSequential]}]
+            if {[llength $outputs] != 1 || !($gate || $buffer)} {
+                continue
+            }
+            dict set cells [$inst getName] $inst
+            set output_net [[lindex $outputs 0] getNet]
+            if {$output_net ne "NULL"} {
+                lappend nets $output_net
+            }
+        }
+    }
+    return [dict values $cells]
+}
+
+proc def_places {path} {
+    set places {}
+    set file [open $path]
+    set section 0
+    set statement ""
+    while {[gets $file line] >= 0} {
+        if {!$section} {
+            set section [regexp {^COMPONENTS } $line]
+            continue
+        }
+        if {[regexp {^END COMPONENTS} $line]} {
+            break
+        }
+        append statement " " [string trim $line]
+        if {[string index $statement end] ne ";"} {
+            continue
+        }
+        if {[regexp {^\s*-\s+(\S+)\s+(\S+)\s.*\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)} \
+                $statement -> name master x y orient]} {
+            dict set places [string map {\\ {}} $name] [list $master $x $y $orient]
+        }
+        set statement ""
+    }
+    close $file
+    return $places
+}
+
+set def_orients {N R0 S R180 W R90 E R270 FN MY FS MX FW MX90 FE MY90}
+set released [def_places $::env(TREE_DEF)]
+set locked 0
+set moved 0
+set faults 0
+foreach inst [tree_cells] {
+    set name [string map {\\ {}} [$inst getName]]
+    if {![dict exists $released $name]} {
+        utl::warn FLW 201 "Tree cell $name is not in the released layout."
+        incr faults
+        continue
+    }
+    lassign [dict get $released $name] master x y orient
+    if {$master ne [[$inst getMaster] getName]} {
+        utl::warn FLW 202 "Tree cell $name is [[$inst getMaster] getName], released as $master."
+        incr faults
+        continue
+    }
+    if {[list $x $y] ne [$inst getLocation] || [dict get $def_orients $orient] ne [$inst getOrient]} {
+        incr moved
+    }
+    $inst setOrient [dict get $def_orients $orient]
+    $inst setLocation $x $y
+    $inst setPlacementStatus LOCKED
+    incr locked
+}
+utl::info FLW 203 "$locked tree cells locked at their released places, $moved of them moved there."
+if {$faults > 0} {
+    utl::error FLW 204 "$faults tree cells differ from the released layout."
+}
+
+# Released chains
+# Each chain keeps its scan ports and its clock; only its order changes.
+set flop_of {}
+foreach inst [$block getInsts] {
+    if {[$inst findITerm SI] ne "NULL"} {
+        dict set flop_of [string map {\\ {}} [$inst getName]] $inst
+    }
+}
+set file [open $::env(CHAIN_FILE_IN)]
+gets $file
+set chain_clock {}
+set chain_flops {}
+while {[gets $file line] >= 0} {
+    lassign [split $line \t] chain clock position name
+    if {![dict exists $flop_of $name]} {
+        utl::error FLW 205 "Chain $chain holds $name, which is not a scan flip-flop here."
+    }
+    dict set chain_clock $chain $clock
+    dict lappend chain_flops $chain [dict get $flop_of $name]
+}
+close $file
+set listed [tcl::mathop::+ {*}[lmap {chain flops} $chain_flops {llength $flops}]]
+if {[dict size $flop_of] != $listed} {
+    utl::error FLW 206 "The released chains hold $listed of [dict size $flop_of] scan flip-flops."
+}
+
+# Chain ends
+# A chain starts at the net that feeds its first SI, and ends at the cell pin
+# on its last QN net that leads on to its scan_out port.
+proc chain_end {port} {
+    set net [[[ord::get_db_block] findBTerm "scan_out\[$port\]"] getNet]
+    set load ""
+    for {set depth 0} {$depth < 16} {incr depth} {
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} {
+            break
+        }
+        if {[[$driver getInst] findITerm SI] ne "NULL" && $load ne ""} {
+            return $load
+        }
+        set load [[$driver getInst] findITerm A]
+        if {$load eq "NULL"} {
+            break
+        }
+        set net [$load getNet]
+    }
+    utl::error FLW 207 "scan_out\[$port\] is not reached from a flip-flop through buffers."
+}
+
+set first_port $::env(FIRST_PORT)
+dict for {chain flops} $chain_flops {
+    dict set chain_start $chain [[[lindex $flops 0] findITerm SI] getNet]
+    dict set chain_end $chain [chain_end [expr {$first_port + $chain}]]
+}
+
+# Leaves
+# A flip-flop's leaf is the cell that drives its clock pin.
+proc leaf_of {inst} {
+    set driver [[[$inst findITerm CLK] getNet] getFirstOutput]
+    if {$driver eq "NULL"} {
+        utl::error FLW 208 "[$inst getName] has no clock driver."
+    }
+    return [[$driver getInst] getName]
+}
+
+proc center {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Order by leaf
+# The leaves of a clock are visited in bands across the core, alternating
+# direction, and the flip-flops of a leaf by nearest neighbour from where the
+# chain stands. A link then passes between leaves only where the order moves
+# on to the next leaf.
+proc leaf_order {flops} {
+    set members {}
+    foreach inst $flops {
+        dict lappend members [leaf_of $inst] $inst
+    }
+    set centers {}
+    set ys {}
+    set xs {}
+    dict for {leaf insts} $members {
+        set x 0
+        set y 0
+        foreach inst $insts {
+            lassign [center $inst] ix iy
+            incr x $ix
+            incr y $iy
+        }
+        set x [expr {$x / [llength $insts]}]
+        set y [expr {$y / [llength $insts]}]
+        lappend centers [list $leaf $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
+    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
+    set bands [expr {max(1, round(sqrt([llength $centers] * double($height) / $width)))}]
+    set y_min [tcl::mathfunc::min {*}$ys]
+    set keyed {}
+    foreach item $centers {
+        lassign $item leaf x y
+        set band [expr {min($bands - 1, int(($y - $y_min) * double($bands) / $height))}]
+        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $leaf]
+    }
+    set keyed [lsort -integer -index 1 $keyed]
+    set keyed [lsort -integer -index 0 $keyed]
+
+    set order {}
+    set here ""
+    foreach item $keyed {
+        set rest [dict get $members [lindex $item 2]]
+        if {$here eq ""} {
+            set here [center [lindex $rest 0]]
+        }
+        while {[llength $rest] > 0} {
+            set best_index 0
+            set best_distance ""
+            set index 0
+            foreach inst $rest {
+                lassign [center $inst] x y
+                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
+                if {$best_distance eq "" || $distance < $best_distance} {
+                    set best_distance $distance
+                    set best_index $index
+                }
+                incr index
+            }
+            set inst [lindex $rest $best_index]
+            set rest [lreplace $rest $best_index $best_index]
+            lappend order $inst
+            set here [center $inst]
+        }
+    }
+    return $order
+}
+
+# New chains
+# Each clock's flip-flops in leaf order are cut into as many chains as the
+# clock had, of lengths that differ by one at most.
+set new_chains {}
+foreach clock {core_clk ring_clk} {
+    set indices {}
+    set flops {}
+    foreach chain [lsort -integer [dict keys $chain_flops]] {
+        if {[dict get $chain_clock $chain] eq $clock} {
+            lappend indices $chain
+            lappend flops {*}[dict get $chain_flops $chain]
+        }
+    }
+    if {[llength $indices] == 0} {
+        continue
+    }
+    set order [leaf_order $flops]
+    set count [llength $indices]
+    set total [llength $order]
+    for {set i 0} {$i < $count} {incr i} {
+        set part [lrange $order [expr {$i * $total / $count}] [expr {($i + 1) * $total / $count - 1}]]
+        if {[llength $part] > 1400} {
+            utl::error FLW 209 "Chain [lindex $indices $i] would hold [llength $part] flip-flops, over 1400."
+        }
+        # A chain must not end on a synchronizer's first stage, whose capture
+        # the crossing check would then see driven by scan_out.
+        set last [expr {[llength $part] - 1}]
+        while {$last > 0 && [regexp {sync[^.]*\.stage1(\[[0-9]+\])?$} [string map {\\ {}} [[lindex $part $last] getName]]]} {
+            incr last -1
+        }
+        if {$last != [llength $part] - 1} {
+            set moved_flop [lindex $part $last]
+            set part [concat [lreplace $part $last $last] [list $moved_flop]]
+        }
+        dict set new_chains [lindex $indices $i] $part
+    }
+}
+
+# Removes cells that drive nothing, back from the given ones.
+proc remove_unloaded {insts} {
+    while {[llength $insts] > 0} {
+        set inst [lindex $insts 0]
+        set insts [lrange $insts 1 end]
+        if {[$inst isDoNotTouch] || [[$inst getMaster] isBlock] || [$inst findITerm CLK] ne "NULL"} {
+            continue
+        }
+        set inputs {}
+        set loaded 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+                continue
+            }
+            if {[$iterm isOutputSignal]} {
+                if {[llength [$net getITerms]] > 1 || [llength [$net getBTerms]] > 0} {
+                    set loaded 1
+                }
+            } else {
+                lappend inputs $net
+            }
+        }
+        if {$loaded} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$iterm isInputSignal] && [$net getSigType] ni {POWER GROUND}} {
+                $iterm disconnect
+                if {[llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+                    odb::dbNet_destroy $net
+                }
+            }
+        }
+        odb::dbInst_destroy $inst
+        foreach net $inputs {
+            foreach iterm [$net getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    lappend insts [$iterm getInst]
+                }
+            }
+        }
+    }
+}
+
+# Stitching
+# Every SI comes off its net first. Once the new links stand, cells that drive
+# nothing (buffers on the released links) are removed, and the released link
+# nets that feed nothing are dropped.
+set old_drivers {}
+dict for {chain flops} $chain_flops {
+    foreach inst $flops {
+        set iterm [$inst findITerm SI]
+        set driver [[$iterm getNet] getFirstOutput]
+        $iterm disconnect
+        if {$driver ne "NULL" && [[$driver getInst] findITerm SI] eq "NULL"} {
+            lappend old_drivers [$driver getInst]
+        }
+    }
+    [dict get $chain_end $chain] disconnect
+}
+
+set record [open $::env(CHAIN_FILE) w]
+puts $record "chain\tclock\tposition\tinstance\tinverted"
+set leaves [open $::env(LEAF_FILE) w]
+puts $leaves "chain\tclock\tflops\tleaves\tcrossings"
+set all_crossings 0
+foreach chain [lsort -integer [dict keys $new_chains]] {
+    set flops [dict get $new_chains $chain]
+    set clock [dict get $chain_clock $chain]
+    set net [dict get $chain_start $chain]
+    set position 0
+    set crossings 0
+    set previous_leaf ""
+    set chain_leaves {}
+    foreach inst $flops {
+        [$inst findITerm SI] connect $net
+        set leaf [leaf_of $inst]
+        if {$previous_leaf ne "" && $leaf ne $previous_leaf} {
+            incr crossings
+        }
+        set previous_leaf $leaf
+        dict set chain_leaves $leaf 1
+        puts $record "$chain\t$clock\t$position\t[string map {\\ {}} [$inst getName]]\t[expr {$position % 2}]"
+        set net [[$inst findITerm QN] getNet]
+        if {$net eq "NULL"} {
+            set net [odb::dbNet_create $block "scan_chain_c0_${chain}_$position"]
+            [$inst findITerm QN] connect $net
+        }
+        incr position
+    }
+    [dict get $chain_end $chain] connect $net
+    puts $leaves "$chain\t$clock\t[llength $flops]\t[dict size $chain_leaves]\t$crossings"
+    incr all_crossings $crossings
+    utl::info FLW 210 "Chain $chain on $clock: [llength $flops] flip-flops on [dict size $chain_leaves] leaves, $crossings links between leaves."
+}
+close $record
+close $leaves
+remove_unloaded $old_drivers
+
+set dropped 0
+foreach inst [$block getInsts] {
+    set iterm [$inst findITerm QN]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || ![string match scan_chain_* [$net getName]]} {
+        continue
+    }
+    if {[llength [$net getITerms]] == 1 && [llength [$net getBTerms]] == 0} {
+        $iterm disconnect
+        odb::dbNet_destroy $net
+        incr dropped
+    }
+}
+utl::info FLW 211 "$all_crossings links between leaves in all; [llength $old_drivers] released link drivers looked at, $dropped unloaded QN nets dropped."
+
+global_connect
+check_supply_pins
+
+write_db $::env(OUTPUT_DB)
