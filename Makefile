@@ -66,9 +66,11 @@ ci-top-early: $(BUILD)/hiu_top/1_synth.v
 # (scripts/kept.py), so that after a stop `make signoff` starts again only
 # what has not finished or whose inputs have changed. Each sign-off run
 # writes its figures to runs/signoff.csv. With -j 2 the two steppings run
-# side by side.
+# side by side. A top's run takes up to 19 GB (run 23), so at most two tops
+# run at once, whatever -j allows.
 SIGNOFF_THREADS ?= 6
-SIGNOFF_CONFIGS := hiu_bank hiu_top hiu_bank_b0 hiu_top_b0
+SIGNOFF_CONFIGS := hiu_bank hiu_top hiu_bank_b0 hiu_top_b0 hiu_bank_c0 hiu_top_c0
+SIGNOFF_TOP_SLOTS ?= 2
 
 # $(call signoff_config,NAME,PREREQUISITES,FILES): one configuration's run
 define signoff_config
@@ -76,10 +78,18 @@ define signoff_config
 signoff-$(1): $(2)
 	@scripts/signoff_step.sh $(1) $$(SIGNOFF_THREADS) $(3)
 endef
+# $(call signoff_top,NAME,PREREQUISITES,FILES): a top's run, in one of the top slots
+define signoff_top
+.PHONY: signoff-$(1)
+signoff-$(1): $(2)
+	@scripts/slot.sh build/signoff/top_slots $$(SIGNOFF_TOP_SLOTS) scripts/signoff_step.sh $(1) $$(SIGNOFF_THREADS) $(3)
+endef
 $(eval $(call signoff_config,hiu_bank,bank-final,))
-$(eval $(call signoff_config,hiu_top,signoff-hiu_bank top-final,build/signoff/hiu_bank/report.json))
+$(eval $(call signoff_top,hiu_top,signoff-hiu_bank top-final,build/signoff/hiu_bank/report.json))
 $(eval $(call signoff_config,hiu_bank_b0,b0-bank,))
-$(eval $(call signoff_config,hiu_top_b0,signoff-hiu_bank_b0 b0-top,build/signoff/hiu_bank_b0/report.json))
+$(eval $(call signoff_top,hiu_top_b0,signoff-hiu_bank_b0 b0-top,build/signoff/hiu_bank_b0/report.json))
+$(eval $(call signoff_config,hiu_bank_c0,c0-bank,))
+$(eval $(call signoff_top,hiu_top_c0,signoff-hiu_bank_c0 c0-top,build/signoff/hiu_bank_c0/report.json))
 
 # Own checks of each stepping, on its final layouts and on the netlists and
 # parasitics that its sign-off runs wrote. The reset check runs on the RTL,
@@ -87,19 +97,27 @@ $(eval $(call signoff_config,hiu_top_b0,signoff-hiu_bank_b0 b0-top,build/signoff
 OWN_CHECK_FILES := $(sort $(wildcard scripts/* tests/cases/* tests/reset/* tests/scan/* rtl/*.sv)) Makefile
 stepping_dirs_a0 := $(BANK_DIR) $(TOP_DIR)
 stepping_dirs_b0 := $(B0_BANK_DIR) $(B0_TOP_DIR)
+stepping_dirs_c0 := $(C0_BANK_DIR) $(C0_TOP_DIR)
 stepping_runs_a0 := build/signoff/hiu_bank build/signoff/hiu_top
 stepping_runs_b0 := build/signoff/hiu_bank_b0 build/signoff/hiu_top_b0
+stepping_runs_c0 := build/signoff/hiu_bank_c0 build/signoff/hiu_top_c0
 stepping_period_a0 :=
 stepping_period_b0 := $(B0_CORE_PERIOD)
+stepping_period_c0 := $(C0_CORE_PERIOD)
+# B0 keeps A0's chains; C0 stitched its own.
+stepping_chains_a0 := $(BANK_DIR)/scan_chains.tsv $(TOP_DIR)/scan_chains.tsv
+stepping_chains_b0 := $(stepping_chains_a0)
+stepping_chains_c0 := $(C0_BANK_DIR)/scan_chains.tsv $(C0_TOP_DIR)/scan_chains.tsv
 
 # $(call final_vars,STEPPING): the own checks' variables for one stepping
 final_vars = SCAN_STAGE=final_$(1) \
     SCAN_BANK_NETLIST=$(word 1,$(stepping_dirs_$(1)))/6_final.v SCAN_TOP_NETLIST=$(word 2,$(stepping_dirs_$(1)))/6_final.v \
+    SCAN_BANK_CHAINS=$(word 1,$(stepping_chains_$(1))) SCAN_TOP_CHAINS=$(word 2,$(stepping_chains_$(1))) \
     SLVT_BANK_DEF=$(word 1,$(stepping_dirs_$(1)))/6_final.def SLVT_TOP_DEF=$(word 2,$(stepping_dirs_$(1)))/6_final.def \
     CHANNEL_TOP_DEF=$(word 2,$(stepping_dirs_$(1)))/6_final.def UTIL_BANK_DEF=$(word 1,$(stepping_dirs_$(1)))/6_final.def \
     FLAT_SIGNOFF_BANK=$(word 1,$(stepping_runs_$(1))) FLAT_SIGNOFF_TOP=$(word 2,$(stepping_runs_$(1))) \
     FLAT_CORE_PERIOD=$(stepping_period_$(1)) FLAT_DIR=$(CHECK_DIR)/final_$(1)/flat_timing
-final_files = $(foreach dir,$(stepping_dirs_$(1)),$(dir)/6_final.v $(dir)/6_final.def $(dir)/hiu_bank.lef)
+final_files = $(foreach dir,$(stepping_dirs_$(1)),$(dir)/6_final.v $(dir)/6_final.def $(dir)/hiu_bank.lef) $(stepping_chains_$(1))
 run_files = $(foreach run,$(stepping_runs_$(1)),$(run)/layout/final.v $(run)/parasitics/SS.spef)
 
 FINAL_CHECK_NAMES := scan-shift slvt-share channel-width utilization flat-timing
@@ -113,6 +131,9 @@ own-$(1)-$(2): $(3)
 endef
 $(foreach check,$(FINAL_CHECK_NAMES),$(eval $(call own_check,a0,$(check),signoff-hiu_top)))
 $(foreach check,$(FINAL_CHECK_NAMES),$(eval $(call own_check,b0,$(check),signoff-hiu_top_b0)))
+$(foreach check,$(FINAL_CHECK_NAMES),$(eval $(call own_check,c0,$(check),signoff-hiu_top_c0)))
+# C0's hold buffers and routed cells against its targets
+$(eval $(call own_check,c0,c0-hold-targets,c0))
 # Stands in for sign-off's frozen check while a round touches no cell (signoff/pending)
 $(eval $(call own_check,b0,b0-frozen,b0))
 
@@ -120,11 +141,12 @@ $(eval $(call own_check,b0,b0-frozen,b0))
 own-rtl-reset-sim:
 	@scripts/kept_step.sh $(CHECK_DIR)/final_rtl/reset-sim.kept "$(OWN_CHECK_FILES)" $(MAKE) --no-print-directory reset-sim
 
-OWN_STAMPS := $(foreach stepping,a0 b0,$(foreach check,$(FINAL_CHECK_NAMES),$(CHECK_DIR)/final_$(stepping)/$(check).kept)) \
-    $(CHECK_DIR)/final_b0/b0-frozen.kept $(CHECK_DIR)/final_rtl/reset-sim.kept
+OWN_STAMPS := $(foreach stepping,a0 b0 c0,$(foreach check,$(FINAL_CHECK_NAMES),$(CHECK_DIR)/final_$(stepping)/$(check).kept)) \
+    $(CHECK_DIR)/final_b0/b0-frozen.kept $(CHECK_DIR)/final_c0/c0-hold-targets.kept $(CHECK_DIR)/final_rtl/reset-sim.kept
 
 .PHONY: signoff final-checks
-final-checks: $(foreach stepping,a0 b0,$(addprefix own-$(stepping)-,$(FINAL_CHECK_NAMES))) own-b0-b0-frozen own-rtl-reset-sim
+final-checks: $(foreach stepping,a0 b0 c0,$(addprefix own-$(stepping)-,$(FINAL_CHECK_NAMES))) own-b0-b0-frozen \
+    own-c0-c0-hold-targets own-rtl-reset-sim
 
 signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) final-checks
 	@python3 scripts/signoff_summary.py --config $(SIGNOFF_CONFIGS) --own $(OWN_STAMPS)

@@ -55,6 +55,7 @@ c0_bank_tree := flow/bank/clock_tree.tcl flow/bank/open_corners.tcl
 c0_bank_stitch := flow/c0/scan_stitch.tcl
 c0_bank_repair := flow/c0/tree_repair.tcl flow/bank/open_corners.tcl
 c0_bank_route := flow/c0/bank_global_route.tcl flow/bank/open_corners.tcl
+c0_bank_wires := flow/c0/design_def.tcl flow/c0/clock_wires.py flow/c0/clock_wires.tcl
 c0_bank_detail := flow/bank/detail_route.tcl flow/bank/open_corners.tcl
 c0_bank_hold := flow/c0/hold_eco.tcl
 c0_bank_fill := flow/bank/fill.tcl flow/bank/final.tcl flow/bank/open_corners.tcl
@@ -78,16 +79,25 @@ $(C0_BANK_DIR)/4_3_tree_repair.odb: $(C0_BANK_DIR)/4_2_scan_stitch.odb $(C0_BANK
 $(C0_BANK_DIR)/5_1_global_route.odb: $(C0_BANK_DIR)/4_3_tree_repair.odb $(C0_BANK_DIR)/digest/route
 	$(call c0_stage,bank,flow/c0/bank_global_route.tcl,INPUT_DB=$< $(c0_bank_files))
 
-$(C0_BANK_DIR)/5_2_detail_route.odb: $(C0_BANK_DIR)/5_1_global_route.odb $(C0_BANK_DIR)/digest/detail
+$(C0_BANK_DIR)/5_2_clock_wires.odb: $(C0_BANK_DIR)/5_1_global_route.odb $(B0_BANK_DIR)/6_final.def $(C0_BANK_DIR)/digest/wires
+	@mkdir -p $(@D)/logs
+	@INPUT_DB=$< OUTPUT_DEF=$(C0_BANK_DIR)/5_1_global_route.def $(PNR_RUN) flow/c0/design_def.tcl > $(C0_BANK_DIR)/logs/5_1_global_route_def.log 2>&1 \
+	    || { tail -n 20 $(C0_BANK_DIR)/logs/5_1_global_route_def.log; exit 1; }
+	@python3 flow/c0/clock_wires.py $(C0_BANK_DIR)/5_1_global_route.def $(B0_BANK_DIR)/6_final.def $(C0_BANK_DIR)/5_2_clock_wires.def \
+	    > $(C0_BANK_DIR)/logs/5_2_clock_wires_def.log 2>&1 || { cat $(C0_BANK_DIR)/logs/5_2_clock_wires_def.log; rm -f $@; exit 1; }
+	$(call c0_stage,bank,flow/c0/clock_wires.tcl,INPUT_DEF=$(C0_BANK_DIR)/5_2_clock_wires.def $(c0_bank_files) LEF_FILES="$(LEF_FILES)" \
+	    SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_ADJUSTMENTS='M2-M4 0.25 M5 0.15 M6 0.10')
+
+$(C0_BANK_DIR)/5_3_detail_route.odb: $(C0_BANK_DIR)/5_2_clock_wires.odb $(C0_BANK_DIR)/digest/detail
 	$(call c0_stage,bank,flow/bank/detail_route.tcl,INPUT_DB=$< $(c0_bank_files))
 
-$(C0_BANK_DIR)/5_3_hold_eco.odb: $(C0_BANK_DIR)/5_2_detail_route.odb $(C0_BANK_DIR)/digest/hold
+$(C0_BANK_DIR)/5_4_hold_eco.odb: $(C0_BANK_DIR)/5_3_detail_route.odb $(C0_BANK_DIR)/digest/hold
 	$(call c0_stage,bank,flow/c0/hold_eco.tcl,INPUT_DB=$< $(c0_bank_files) $(C0_BANK_MARGINS))
 
-$(C0_BANK_DIR)/5_4_fill.odb: $(C0_BANK_DIR)/5_3_hold_eco.odb $(C0_BANK_DIR)/digest/fill
+$(C0_BANK_DIR)/5_5_fill.odb: $(C0_BANK_DIR)/5_4_hold_eco.odb $(C0_BANK_DIR)/digest/fill
 	$(call c0_stage,bank,flow/bank/fill.tcl,INPUT_DB=$< $(c0_bank_files))
 
-$(C0_BANK_DIR)/6_final.odb: $(C0_BANK_DIR)/5_4_fill.odb $(C0_BANK_DIR)/digest/fill
+$(C0_BANK_DIR)/6_final.odb: $(C0_BANK_DIR)/5_5_fill.odb $(C0_BANK_DIR)/digest/fill
 	$(call c0_stage,bank,flow/bank/final.tcl,INPUT_DB=$< $(c0_bank_files) OUTPUT_DEF=$(C0_BANK_DIR)/6_final.def \
 	    OUTPUT_NETLIST=$(C0_BANK_DIR)/6_final.v OUTPUT_SPEF=$(C0_BANK_DIR)/6_final.spef)
 
@@ -136,8 +146,15 @@ $(C0_TOP_BANK_LEF): $(C0_BANK_DIR)/hiu_bank.lef $(C0_BANK_DIR)/hiu_bank_shapes.l
 	@mkdir -p $(@D)
 	tclsh flow/top/bank_abstract.tcl $(C0_BANK_DIR)/hiu_bank.lef $(C0_BANK_DIR)/hiu_bank_shapes.lef $@.new
 	@$(call replace_if_changed,$@)
-	@diff -q <(sed '/^ *OBS/,/^ *END *$$/d' $(TOP_BANK_LEF)) <(sed '/^ *OBS/,/^ *END *$$/d' $@) > /dev/null \
-	    || { echo "C0's bank abstract has other pins or another outline than A0's"; exit 1; }
+	@python3 flow/c0/same_abstract.py $(TOP_BANK_LEF) $@
+
+# The comparison on a copy with one pin moved, which must fail
+c0_abstract_case_command = sed -f $$case $(C0_TOP_BANK_LEF) > $(CHECK_DIR)/cases/c0_abstract.lef \
+    && python3 flow/c0/same_abstract.py $(TOP_BANK_LEF) $(CHECK_DIR)/cases/c0_abstract.lef
+
+.PHONY: c0-abstract-broken
+c0-abstract-broken: $(C0_TOP_BANK_LEF)
+	$(call fail_on_cases,tests/cases/c0_abstract_*.sed,c0_abstract_case_command)
 
 # The same abstract under a library name of its own, so that a database that
 # holds A0's can take it in beside it
@@ -148,6 +165,7 @@ c0_top_tree := flow/c0/top_clock_tree.tcl flow/top/open_corners.tcl
 c0_top_stitch := flow/c0/scan_stitch.tcl
 c0_top_repair := flow/c0/tree_repair.tcl flow/top/open_corners.tcl
 c0_top_route := flow/c0/top_global_route.tcl flow/top/open_corners.tcl
+c0_top_wires := flow/c0/design_def.tcl flow/c0/clock_wires.py flow/c0/clock_wires.tcl
 c0_top_detail := flow/top/detail_route.tcl flow/top/open_corners.tcl
 c0_top_hold := flow/c0/hold_eco.tcl
 c0_top_fill := flow/top/fill.tcl flow/top/final.tcl flow/top/open_corners.tcl
@@ -174,16 +192,25 @@ $(C0_TOP_DIR)/4_3_tree_repair.odb: $(C0_TOP_DIR)/4_2_scan_stitch.odb $(C0_TOP_DI
 $(C0_TOP_DIR)/5_1_global_route.odb: $(C0_TOP_DIR)/4_3_tree_repair.odb $(C0_TOP_DIR)/digest/route
 	$(call c0_stage,top,flow/c0/top_global_route.tcl,INPUT_DB=$< $(c0_top_files) $(C0_TOP_ROUTE_MARGINS))
 
-$(C0_TOP_DIR)/5_2_detail_route.odb: $(C0_TOP_DIR)/5_1_global_route.odb $(C0_TOP_DIR)/digest/detail
+$(C0_TOP_DIR)/5_2_clock_wires.odb: $(C0_TOP_DIR)/5_1_global_route.odb $(B0_TOP_DIR)/6_final.def $(C0_TOP_DIR)/digest/wires
+	@mkdir -p $(@D)/logs
+	@INPUT_DB=$< OUTPUT_DEF=$(C0_TOP_DIR)/5_1_global_route.def $(PNR_RUN) flow/c0/design_def.tcl > $(C0_TOP_DIR)/logs/5_1_global_route_def.log 2>&1 \
+	    || { tail -n 20 $(C0_TOP_DIR)/logs/5_1_global_route_def.log; exit 1; }
+	@python3 flow/c0/clock_wires.py $(C0_TOP_DIR)/5_1_global_route.def $(B0_TOP_DIR)/6_final.def $(C0_TOP_DIR)/5_2_clock_wires.def \
+	    > $(C0_TOP_DIR)/logs/5_2_clock_wires_def.log 2>&1 || { cat $(C0_TOP_DIR)/logs/5_2_clock_wires_def.log; rm -f $@; exit 1; }
+	$(call c0_stage,top,flow/c0/clock_wires.tcl,INPUT_DEF=$(C0_TOP_DIR)/5_2_clock_wires.def $(c0_top_files) LEF_FILES="$(LEF_FILES) $(C0_TOP_DIR)/hiu_bank_c0.lef" \
+	    SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENTS='M2-M3 0.05 M4-M7 0.0')
+
+$(C0_TOP_DIR)/5_3_detail_route.odb: $(C0_TOP_DIR)/5_2_clock_wires.odb $(C0_TOP_DIR)/digest/detail
 	$(call c0_stage,top,flow/top/detail_route.tcl,INPUT_DB=$< $(c0_top_files))
 
-$(C0_TOP_DIR)/5_3_hold_eco.odb: $(C0_TOP_DIR)/5_2_detail_route.odb $(C0_TOP_DIR)/digest/hold
+$(C0_TOP_DIR)/5_4_hold_eco.odb: $(C0_TOP_DIR)/5_3_detail_route.odb $(C0_TOP_DIR)/digest/hold
 	$(call c0_stage,top,flow/c0/hold_eco.tcl,INPUT_DB=$< $(c0_top_files) $(C0_TOP_TREE_MARGINS) $(C0_TOP_HOLD_INPUTS))
 
-$(C0_TOP_DIR)/5_4_fill.odb: $(C0_TOP_DIR)/5_3_hold_eco.odb $(C0_TOP_DIR)/digest/fill
+$(C0_TOP_DIR)/5_5_fill.odb: $(C0_TOP_DIR)/5_4_hold_eco.odb $(C0_TOP_DIR)/digest/fill
 	$(call c0_stage,top,flow/top/fill.tcl,INPUT_DB=$< $(c0_top_files))
 
-$(C0_TOP_DIR)/6_final.odb: $(C0_TOP_DIR)/5_4_fill.odb $(C0_TOP_DIR)/digest/fill
+$(C0_TOP_DIR)/6_final.odb: $(C0_TOP_DIR)/5_5_fill.odb $(C0_TOP_DIR)/digest/fill
 	$(call c0_stage,top,flow/top/final.tcl,INPUT_DB=$< $(c0_top_files) OUTPUT_DEF=$(C0_TOP_DIR)/6_final.def \
 	    OUTPUT_NETLIST=$(C0_TOP_DIR)/6_final.v OUTPUT_SPEF=$(C0_TOP_DIR)/6_final.spef)
 
@@ -200,3 +227,25 @@ $(C0_TOP_DIR)/6_final.gds: $(C0_TOP_DIR)/6_final.def $(C0_BANK_DIR)/6_final.gds 
 .PHONY: c0-bank c0-top c0
 c0-top: $(C0_TOP_DIR)/6_final.gds $(C0_TOP_DIR)/6_final.v
 c0: c0-bank c0-top
+
+# Targets of C0
+# The hold-buffer report on both C0 levels, each with C0's stages and
+# constraints, then its totals against the targets: at most 5,000 hold buffers
+# and 76,000 standard cells in the top, and in the bank at most half of B0's
+# 1,558 hold buffers outside the SRAM inputs (runs/r17_bank_hold_buffers.rst)
+# and fewer standard cells than B0's 24,143.
+C0_HOLD_STAGES := 4_1_clock_tree 4_2_scan_stitch 4_3_tree_repair 5_1_global_route 5_2_clock_wires 5_3_detail_route \
+    5_4_hold_eco
+c0_hold_bank = HOLD_LEVEL=bank HOLD_BANK_DIR=$(C0_BANK_DIR) HOLD_SDC=$(C0_BANK_SDC) HOLD_TRIALS= \
+    HOLD_STAGES="$(C0_HOLD_STAGES)" HOLD_DIR=$(CHECK_DIR)/hold_buffers/c0_bank
+c0_hold_top = HOLD_LEVEL=top HOLD_TOP_DIR=$(C0_TOP_DIR) HOLD_BANK_DIR=$(C0_BANK_DIR) HOLD_SDC=$(C0_TOP_SDC) HOLD_TRIALS= \
+    HOLD_STAGES="$(C0_HOLD_STAGES)" HOLD_DIR=$(CHECK_DIR)/hold_buffers/c0_top
+C0_BANK_TARGETS := HOLD_MAX_NON_SRAM=779 HOLD_MAX_BANK_CELLS=24142
+C0_TOP_TARGETS := HOLD_MAX_BUFFERS=5000 HOLD_MAX_CELLS=76000
+
+.PHONY: c0-hold-targets
+c0-hold-targets:
+	$(MAKE) --no-print-directory hold-buffer-report $(c0_hold_bank)
+	$(MAKE) --no-print-directory hold-buffer-targets $(c0_hold_bank) $(C0_BANK_TARGETS)
+	$(MAKE) --no-print-directory hold-buffer-report $(c0_hold_top)
+	$(MAKE) --no-print-directory hold-buffer-targets $(c0_hold_top) $(C0_TOP_TARGETS)

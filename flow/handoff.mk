@@ -1,7 +1,7 @@
 # Hand-off views of one stepping
 #
-# `make handoff` writes A0's views to build/handoff/a0 and B0's to
-# build/handoff/b0, each from that stepping's final layouts and their
+# `make handoff` writes A0's views to build/handoff/a0, B0's to
+# build/handoff/b0 and C0's to build/handoff/c0, each from that stepping's final layouts and their
 # correlated extraction (flow/correlate.mk). A run of this file covers one
 # stepping: the correlation variables name its levels and core period.
 
@@ -86,6 +86,12 @@ $(HANDOFF_OUT)/%.wrapper.sdc: FORCE
 	@{ echo "set core_period $(HANDOFF_PERIOD)"; echo "source [file normalize constraints/$*.sdc]"; } > $@.new
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; fi
 
+# A stepping that drops in for an earlier one names that one's reference
+# registers, each within the tolerance (ps) of its own mean arrival: the 5 ps
+# by which C0's mean arrival may move from B0's.
+HANDOFF_REFERENCE_FROM ?=
+HANDOFF_REFERENCE_TOLERANCE ?= 5.0
+
 handoff_sdc_libs_bank = $(LIB_FILES)
 handoff_sdc_libs_top = $(LIB_FILES) $(correlate_dir_bank)/hiu_bank_slow.lib
 handoff_sdc_db_bank = $(HANDOFF_BANK)/6_final.odb
@@ -99,6 +105,13 @@ $(HANDOFF_OUT)/hiu_$(1)_%.sdc: $(handoff_sdc_db_$(1)) $(correlate_dir_$(1))/hiu_
 	@INPUT_DB=$(handoff_sdc_db_$(1)) SPEF=$(correlate_dir_$(1))/hiu_$(1).spef SDC=$(HANDOFF_OUT)/hiu_$(1)_$$*.wrapper.sdc \
 	    OUTPUT_SDC=$$@ LIB_FILES="$$(handoff_sdc_libs_$(1))" $$(PNR_RUN) flow/top/handoff_sdc.tcl \
 	    > $(HANDOFF_OUT)/logs/hiu_$(1)_$$*_sdc.log 2>&1 || { tail -n 30 $(HANDOFF_OUT)/logs/hiu_$(1)_$$*_sdc.log; rm -f $$@; exit 1; }
+	$(if $(HANDOFF_REFERENCE_FROM),@mv -f $$@ $$@.own; \
+	INPUT_DB=$(handoff_sdc_db_$(1)) SPEF=$(correlate_dir_$(1))/hiu_$(1).spef SDC=$(HANDOFF_OUT)/hiu_$(1)_$$*.wrapper.sdc \
+	    STEPPING_SDC=$$@.own RELEASED_SDC=$(HANDOFF_REFERENCE_FROM)/hiu_$(1)_$$*.sdc REFERENCE_TOLERANCE=$(HANDOFF_REFERENCE_TOLERANCE) \
+	    OUTPUT_SDC=$$@ LIB_FILES="$$(handoff_sdc_libs_$(1))" $$(PNR_RUN) flow/c0/handoff_reference.tcl \
+	    > $(HANDOFF_OUT)/logs/hiu_$(1)_$$*_reference.log 2>&1 \
+	    || { tail -n 30 $(HANDOFF_OUT)/logs/hiu_$(1)_$$*_reference.log; rm -f $$@; exit 1; }; \
+	grep -h "FLW-0244" $(HANDOFF_OUT)/logs/hiu_$(1)_$$*_reference.log)
 endef
 $(foreach level,bank top,$(eval $(call handoff_sdc_rule,$(level))))
 
@@ -107,11 +120,11 @@ HANDOFF_VIEWS := $(foreach level,bank top,$(addprefix $(HANDOFF_OUT)/hiu_$(level
     $(foreach corner,SS FF TT,$(HANDOFF_OUT)/hiu_$(level)_$(corner).spef) \
     $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_OUT)/hiu_$(level)_$(mode).sdc))
 
-.PHONY: handoff-stepping handoff handoff-a0 handoff-b0
+.PHONY: handoff-stepping handoff handoff-a0 handoff-b0 handoff-c0
 handoff-stepping: $(HANDOFF_VIEWS)
 	@ls $(HANDOFF_OUT) | grep -v -e '^logs$$' -e 'wrapper' -e '^top_views' | sed 's/^/  /'
 
-handoff: handoff-a0 handoff-b0
+handoff: handoff-a0 handoff-b0 handoff-c0
 
 handoff-a0:
 	@$(MAKE) --no-print-directory handoff-stepping HANDOFF_STEPPING=a0
@@ -120,3 +133,10 @@ handoff-a0:
 handoff-b0: b0
 	@$(MAKE) --no-print-directory handoff-stepping HANDOFF_STEPPING=b0 CORRELATE_BANK_DIR=$(B0_BANK_DIR) \
 	    CORRELATE_TOP_DIR=$(B0_TOP_DIR) CORRELATE_CORE_PERIOD=$(B0_CORE_PERIOD) CORRELATE_BANK_VIEWS=$(B0_BANK_DIR)/correlate
+
+# C0's top is timed with C0's correlated bank views.
+# C0's constraints name B0's reference registers, since C0 drops in for B0.
+handoff-c0: c0 handoff-b0
+	@$(MAKE) --no-print-directory handoff-stepping HANDOFF_STEPPING=c0 CORRELATE_BANK_DIR=$(C0_BANK_DIR) \
+	    CORRELATE_TOP_DIR=$(C0_TOP_DIR) CORRELATE_CORE_PERIOD=$(C0_CORE_PERIOD) CORRELATE_BANK_VIEWS=$(C0_BANK_DIR)/correlate \
+	    HANDOFF_REFERENCE_FROM=$(HANDOFF_DIR)/b0

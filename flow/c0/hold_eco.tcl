@@ -49,7 +49,7 @@ proc report_hold {title} {
     report_checks -path_delay max -scenes slow -format slack_only
 }
 report_hold "routed, functional mode"
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $::env(REPORT_DIR)/5_3_hold_before.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $::env(REPORT_DIR)/5_4_hold_before.txt
 
 # Cells and places before the repair
 set before {}
@@ -99,8 +99,8 @@ dict for {name net} $touched {
     }
 }
 global_route -end_incremental
-detailed_route -output_drc $::env(REPORT_DIR)/5_3_route_drc.rpt -droute_end_iter 64 -verbose 1
-check_antennas -report_file $::env(REPORT_DIR)/5_3_antenna.log
+detailed_route -output_drc $::env(REPORT_DIR)/5_4_route_drc.rpt -droute_end_iter 64 -verbose 1
+check_antennas -report_file $::env(REPORT_DIR)/5_4_antenna.log
 global_connect
 check_supply_pins
 
@@ -110,9 +110,9 @@ set_case_analysis 0 [get_ports scan_en]
 report_hold "after the repair, functional mode"
 unset_case_analysis [get_ports scan_en]
 report_hold "after the repair, scan_en free"
-report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $::env(REPORT_DIR)/5_3_hold_after.txt
-report_checks -path_delay min -scenes slow -group_path_count 20 -format end >> $::env(REPORT_DIR)/5_3_hold_after.txt
-report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $::env(REPORT_DIR)/5_3_setup_after.txt
+report_checks -path_delay min -scenes fast -group_path_count 20 -format end > $::env(REPORT_DIR)/5_4_hold_after.txt
+report_checks -path_delay min -scenes slow -group_path_count 20 -format end >> $::env(REPORT_DIR)/5_4_hold_after.txt
+report_checks -path_delay max -scenes slow -group_path_count 20 -format end > $::env(REPORT_DIR)/5_4_setup_after.txt
 report_design_area
 
 write_db $::env(OUTPUT_DB)
