@@ -132,8 +132,10 @@ endef
 $(foreach check,$(FINAL_CHECK_NAMES),$(eval $(call own_check,a0,$(check),signoff-hiu_top)))
 $(foreach check,$(FINAL_CHECK_NAMES),$(eval $(call own_check,b0,$(check),signoff-hiu_top_b0)))
 $(foreach check,$(FINAL_CHECK_NAMES),$(eval $(call own_check,c0,$(check),signoff-hiu_top_c0)))
-# C0's hold buffers and routed cells against its targets
+# C0's hold buffers and routed cells against its targets, and the bad inputs
+# of C0's abstract and clock-wiring checks
 $(eval $(call own_check,c0,c0-hold-targets,c0))
+$(eval $(call own_check,c0,c0-cases,c0))
 # Stands in for sign-off's frozen check while a round touches no cell (signoff/pending)
 $(eval $(call own_check,b0,b0-frozen,b0))
 
@@ -142,11 +144,12 @@ own-rtl-reset-sim:
 	@scripts/kept_step.sh $(CHECK_DIR)/final_rtl/reset-sim.kept "$(OWN_CHECK_FILES)" $(MAKE) --no-print-directory reset-sim
 
 OWN_STAMPS := $(foreach stepping,a0 b0 c0,$(foreach check,$(FINAL_CHECK_NAMES),$(CHECK_DIR)/final_$(stepping)/$(check).kept)) \
-    $(CHECK_DIR)/final_b0/b0-frozen.kept $(CHECK_DIR)/final_c0/c0-hold-targets.kept $(CHECK_DIR)/final_rtl/reset-sim.kept
+    $(CHECK_DIR)/final_b0/b0-frozen.kept $(CHECK_DIR)/final_c0/c0-hold-targets.kept $(CHECK_DIR)/final_c0/c0-cases.kept \
+    $(CHECK_DIR)/final_rtl/reset-sim.kept
 
 .PHONY: signoff final-checks
 final-checks: $(foreach stepping,a0 b0 c0,$(addprefix own-$(stepping)-,$(FINAL_CHECK_NAMES))) own-b0-b0-frozen \
-    own-c0-c0-hold-targets own-rtl-reset-sim
+    own-c0-c0-hold-targets own-c0-c0-cases own-rtl-reset-sim
 
 signoff: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) final-checks
 	@python3 scripts/signoff_summary.py --config $(SIGNOFF_CONFIGS) --own $(OWN_STAMPS)

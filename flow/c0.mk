@@ -55,7 +55,7 @@ c0_bank_tree := flow/bank/clock_tree.tcl flow/bank/open_corners.tcl
 c0_bank_stitch := flow/c0/scan_stitch.tcl
 c0_bank_repair := flow/c0/tree_repair.tcl flow/bank/open_corners.tcl
 c0_bank_route := flow/c0/bank_global_route.tcl flow/bank/open_corners.tcl
-c0_bank_wires := flow/c0/design_def.tcl flow/c0/clock_wires.py flow/c0/clock_wires.tcl
+c0_bank_wires := flow/c0/design_def.tcl flow/c0/clock_wires.py flow/c0/clock_wires.tcl flow/c0/route_check.tcl
 c0_bank_detail := flow/bank/detail_route.tcl flow/bank/open_corners.tcl
 c0_bank_hold := flow/c0/hold_eco.tcl
 c0_bank_fill := flow/bank/fill.tcl flow/bank/final.tcl flow/bank/open_corners.tcl
@@ -87,6 +87,15 @@ $(C0_BANK_DIR)/5_2_clock_wires.odb: $(C0_BANK_DIR)/5_1_global_route.odb $(B0_BAN
 	    > $(C0_BANK_DIR)/logs/5_2_clock_wires_def.log 2>&1 || { cat $(C0_BANK_DIR)/logs/5_2_clock_wires_def.log; rm -f $@; exit 1; }
 	$(call c0_stage,bank,flow/c0/clock_wires.tcl,INPUT_DEF=$(C0_BANK_DIR)/5_2_clock_wires.def $(c0_bank_files) LEF_FILES="$(LEF_FILES)" \
 	    SIGNAL_LAYERS=M2-M6 CLOCK_LAYERS=M4-M6 LAYER_ADJUSTMENTS='M2-M4 0.25 M5 0.15 M6 0.10')
+
+# The splice on a copy of B0's DEF with one clock pin changed, which must fail
+c0_clock_wires_case_command = sed -f $$case $(B0_BANK_DIR)/6_final.def > $(CHECK_DIR)/cases/c0_clock_wires.def \
+    && python3 flow/c0/clock_wires.py $(C0_BANK_DIR)/5_1_global_route.def $(CHECK_DIR)/cases/c0_clock_wires.def \
+    $(CHECK_DIR)/cases/c0_clock_wires_out.def
+
+.PHONY: c0-clock-wires-broken
+c0-clock-wires-broken: $(C0_BANK_DIR)/5_2_clock_wires.odb
+	$(call fail_on_cases,tests/cases/c0_clock_wires_*.sed,c0_clock_wires_case_command)
 
 $(C0_BANK_DIR)/5_3_detail_route.odb: $(C0_BANK_DIR)/5_2_clock_wires.odb $(C0_BANK_DIR)/digest/detail
 	$(call c0_stage,bank,flow/bank/detail_route.tcl,INPUT_DB=$< $(c0_bank_files))
@@ -164,8 +173,8 @@ $(C0_TOP_DIR)/hiu_bank_c0.lef: $(C0_TOP_BANK_LEF)
 c0_top_tree := flow/c0/top_clock_tree.tcl flow/top/open_corners.tcl
 c0_top_stitch := flow/c0/scan_stitch.tcl
 c0_top_repair := flow/c0/tree_repair.tcl flow/top/open_corners.tcl
-c0_top_route := flow/c0/top_global_route.tcl flow/top/open_corners.tcl
-c0_top_wires := flow/c0/design_def.tcl flow/c0/clock_wires.py flow/c0/clock_wires.tcl
+c0_top_route := flow/c0/top_global_route.tcl flow/c0/route_check.tcl flow/top/open_corners.tcl
+c0_top_wires := flow/c0/design_def.tcl flow/c0/clock_wires.py flow/c0/clock_wires.tcl flow/c0/route_check.tcl
 c0_top_detail := flow/top/detail_route.tcl flow/top/open_corners.tcl
 c0_top_hold := flow/c0/hold_eco.tcl
 c0_top_fill := flow/top/fill.tcl flow/top/final.tcl flow/top/open_corners.tcl
@@ -249,3 +258,6 @@ c0-hold-targets:
 	$(MAKE) --no-print-directory hold-buffer-targets $(c0_hold_bank) $(C0_BANK_TARGETS)
 	$(MAKE) --no-print-directory hold-buffer-report $(c0_hold_top)
 	$(MAKE) --no-print-directory hold-buffer-targets $(c0_hold_top) $(C0_TOP_TARGETS)
+
+.PHONY: c0-cases
+c0-cases: c0-abstract-broken c0-clock-wires-broken

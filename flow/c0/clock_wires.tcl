@@ -48,18 +48,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
-proc over_tracks {report messages} {
-    set edges 0
-    if {[file exists $report]} {
-        set file [open $report]
-        set edges [regexp -all -line {^violation type:} [read $file]]
-        close $file
-    }
-    return $edges
-}
-if {[info exists ::env(PNR_ROUTE_HOOK)]} {
-    source $::env(PNR_ROUTE_HOOK)
-}
+source [file join [file dirname [info script]] route_check.tcl]
 set report $::env(REPORT_DIR)/5_2_congestion.rpt
 file delete -force $report
 utl::teeStringBegin

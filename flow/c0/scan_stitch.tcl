@@ -178,69 +178,135 @@ proc center {inst} {
 }
 
 # Order by leaf
-# The leaves of a clock are visited in bands across the core, alternating
-# direction, and the flip-flops of a leaf by nearest neighbour from where the
-# chain stands. A link then passes between leaves only where the order moves
-# on to the next leaf.
+# From where the chain stands, the next leaf is the one whose flip-flops lie
+# nearest, and the flip-flops of a leaf follow by nearest neighbour, then by
+# reversing stretches of that order while that makes it shorter. A link then
+# passes between leaves only where the order moves to the next leaf.
+proc box_distance {point box} {
+    lassign $point x y
+    lassign $box x_min y_min x_max y_max
+    expr {max(0, $x_min - $x, $x - $x_max) + max(0, $y_min - $y, $y - $y_max)}
+}
+
+proc distance {first second} {
+    expr {abs([lindex $first 0] - [lindex $second 0]) + abs([lindex $first 1] - [lindex $second 1])}
+}
+
+# Nearest-neighbour path through the points from here, shortened by 2-opt
+proc leaf_path {here points} {
+    set path {}
+    while {[llength $points] > 0} {
+        set best_index 0
+        set best_distance ""
+        set index 0
+        foreach point $points {
+            set gap [distance $here $point]
+            if {$best_distance eq "" || $gap < $best_distance} {
+                set best_distance $gap
+                set best_index $index
+            }
+            incr index
+        }
+        set here [lindex $points $best_index]
+        lappend path $here
+        set points [lreplace $points $best_index $best_index]
+    }
+    set count [llength $path]
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set better 0
+        for {set i 1} {$i < $count - 1} {incr i} {
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                set before [distance [lindex $path [expr {$i - 1}]] [lindex $path $i]]
+                set after [distance [lindex $path [expr {$i - 1}]] [lindex $path $j]]
+                if {$j < $count - 1} {
+                    incr before [distance [lindex $path $j] [lindex $path [expr {$j + 1}]]]
+                    incr after [distance [lindex $path $i] [lindex $path [expr {$j + 1}]]]
+                }
+                if {$after < $before} {
+                    set path [concat [lrange $path 0 [expr {$i - 1}]] [lreverse [lrange $path $i $j]] \
+                        [lrange $path [expr {$j + 1}] end]]
+                    set better 1
+                }
+            }
+        }
+        if {!$better} {
+            break
+        }
+    }
+    return $path
+}
+
 proc leaf_order {flops} {
     set members {}
     foreach inst $flops {
-        dict lappend members [leaf_of $inst] $inst
+        dict lappend members [leaf_of $inst] [list {*}[center $inst] $inst]
     }
-    set centers {}
-    set ys {}
-    set xs {}
-    dict for {leaf insts} $members {
-        set x 0
-        set y 0
-        foreach inst $insts {
-            lassign [center $inst] ix iy
-            incr x $ix
-            incr y $iy
+    set boxes {}
+    set corner ""
+    dict for {leaf points} $members {
+        set xs [lmap point $points {lindex $point 0}]
+        set ys [lmap point $points {lindex $point 1}]
+        set box [list [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+            [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]
+        dict set boxes $leaf $box
+        if {$corner eq ""} {
+            set corner [lrange $box 0 1]
+        } else {
+            set corner [list [expr {min([lindex $corner 0], [lindex $box 0])}] [expr {min([lindex $corner 1], [lindex $box 1])}]]
         }
-        set x [expr {$x / [llength $insts]}]
-        set y [expr {$y / [llength $insts]}]
-        lappend centers [list $leaf $x $y]
-        lappend xs $x
-        lappend ys $y
     }
-    set width [expr {max(1, [tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])}]
-    set height [expr {max(1, [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys])}]
-    set bands [expr {max(1, round(sqrt([llength $centers] * double($height) / $width)))}]
-    set y_min [tcl::mathfunc::min {*}$ys]
-    set keyed {}
-    foreach item $centers {
-        lassign $item leaf x y
-        set band [expr {min($bands - 1, int(($y - $y_min) * double($bands) / $height))}]
-        lappend keyed [list $band [expr {$band % 2 ? -$x : $x}] $leaf]
+
+    set paths {}
+    set here $corner
+    while {[dict size $boxes] > 0} {
+        set next ""
+        dict for {leaf box} $boxes {
+            set gap [box_distance $here $box]
+            if {$next eq "" || $gap < $best_gap} {
+                set next $leaf
+                set best_gap $gap
+            }
+        }
+        dict unset boxes $next
+        set path [leaf_path $here [dict get $members $next]]
+        lappend paths $path
+        set here [lindex $path end]
     }
-    set keyed [lsort -integer -index 1 $keyed]
-    set keyed [lsort -integer -index 0 $keyed]
+
+    # The leaves' order is shortened by 2-opt too: a stretch of leaves is
+    # taken in reverse, each leaf's path with it.
+    set count [llength $paths]
+    for {set pass 0} {$pass < 8} {incr pass} {
+        set better 0
+        for {set i 1} {$i < $count - 1} {incr i} {
+            set left [lindex $paths [expr {$i - 1}] end]
+            set first [lindex $paths $i 0]
+            for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+                set last [lindex $paths $j end]
+                set before [distance $left $first]
+                set after [distance $left $last]
+                if {$j < $count - 1} {
+                    set right [lindex $paths [expr {$j + 1}] 0]
+                    incr before [distance [lindex $paths $j end] $right]
+                    incr after [distance $first $right]
+                }
+                if {$after < $before} {
+                    set paths [concat [lrange $paths 0 [expr {$i - 1}]] \
+                        [lmap path [lreverse [lrange $paths $i $j]] {lreverse $path}] [lrange $paths [expr {$j + 1}] end]]
+                    set first [lindex $paths $i 0]
+                    set better 1
+                }
+            }
+        }
+        if {!$better} {
+            break
+        }
+    }
 
     set order {}
-    set here ""
-    foreach item $keyed {
-        set rest [dict get $members [lindex $item 2]]
-        if {$here eq ""} {
-            set here [center [lindex $rest 0]]
-        }
-        while {[llength $rest] > 0} {
-            set best_index 0
-            set best_distance ""
-            set index 0
-            foreach inst $rest {
-                lassign [center $inst] x y
-                set distance [expr {abs($x - [lindex $here 0]) + abs($y - [lindex $here 1])}]
-                if {$best_distance eq "" || $distance < $best_distance} {
-                    set best_distance $distance
-                    set best_index $index
-                }
-                incr index
-            }
-            set inst [lindex $rest $best_index]
-            set rest [lreplace $rest $best_index $best_index]
-            lappend order $inst
-            set here [center $inst]
+    foreach path $paths {
+        foreach point $path {
+            lappend order [lindex $point 2]
         }
     }
     return $order
