@@ -208,7 +208,7 @@ $(C0_TOP_DIR)/5_2_clock_wires.odb: $(C0_TOP_DIR)/5_1_global_route.odb $(B0_TOP_D
 	@python3 flow/c0/clock_wires.py $(C0_TOP_DIR)/5_1_global_route.def $(B0_TOP_DIR)/6_final.def $(C0_TOP_DIR)/5_2_clock_wires.def \
 	    > $(C0_TOP_DIR)/logs/5_2_clock_wires_def.log 2>&1 || { cat $(C0_TOP_DIR)/logs/5_2_clock_wires_def.log; rm -f $@; exit 1; }
 	$(call c0_stage,top,flow/c0/clock_wires.tcl,INPUT_DEF=$(C0_TOP_DIR)/5_2_clock_wires.def $(c0_top_files) LEF_FILES="$(LEF_FILES) $(C0_TOP_DIR)/hiu_bank_c0.lef" \
-	    SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENTS='M2-M3 0.05 M4-M7 0.0')
+	    SIGNAL_LAYERS=M2-M7 CLOCK_LAYERS=M4-M7 LAYER_ADJUSTMENTS='M2-M3 0.10 M4-M7 0.0')
 
 $(C0_TOP_DIR)/5_3_detail_route.odb: $(C0_TOP_DIR)/5_2_clock_wires.odb $(C0_TOP_DIR)/digest/detail
 	$(call c0_stage,top,flow/top/detail_route.tcl,INPUT_DB=$< $(c0_top_files))
@@ -261,3 +261,13 @@ c0-hold-targets:
 
 .PHONY: c0-cases
 c0-cases: c0-abstract-broken c0-clock-wires-broken
+
+# The picture is generated: make c0-top-routed-picture writes it from C0's final DEF.
+.PHONY: c0-top-routed-picture
+c0-top-routed-picture: doc/images/hiu_top_c0_routed.png
+
+doc/images/hiu_top_c0_routed.png: $(C0_TOP_DIR)/6_final.def flow/common/routed_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen LEF_FILES="$(LEF_FILES) $(C0_TOP_BANK_LEF)" DEF=$< IMAGE=$(abspath $@) IMAGE_RESOLUTION=0.4 \
+	    openroad -exit -no_init flow/common/routed_picture.tcl > $(C0_TOP_DIR)/logs/routed_picture.log 2>&1 \
+	    || { tail -n 20 $(C0_TOP_DIR)/logs/routed_picture.log; exit 1; }

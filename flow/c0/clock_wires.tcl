@@ -48,12 +48,16 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 foreach {layers adjustment} $::env(LAYER_ADJUSTMENTS) {
     set_global_routing_layer_adjustment $layers $adjustment
 }
+if {[info exists ::env(PNR_ROUTE_HOOK)]} {
+    source $::env(PNR_ROUTE_HOOK)
+    rename over_tracks router_over_tracks
+}
 source [file join [file dirname [info script]] route_check.tcl]
 set report $::env(REPORT_DIR)/5_2_congestion.rpt
 file delete -force $report
 utl::teeStringBegin
 global_route -congestion_report_file $report -congestion_iterations 100 -verbose
-set edges [over_tracks $report [utl::teeStringEnd]]
+set edges [overflow_edges $report [utl::teeStringEnd]]
 if {$edges > 0} {
     utl::error FLW 232 "Global route overflows on $edges gcell edges; see $report."
 }

@@ -134,24 +134,28 @@ if {[dict size $flop_of] != $listed} {
 }
 
 # Chain ends
-# A chain starts at the net that feeds its first SI, and ends at the cell pin
-# on its last QN net that leads on to its scan_out port.
+# A chain starts at the net that feeds its first SI. It ends at the input of
+# the first buffer, going back from its scan_out port, whose input net also
+# feeds something else or comes from a flip-flop: from there on the path
+# serves scan_out alone, so that input can move to the new last flip-flop.
 proc chain_end {port} {
     set net [[[ord::get_db_block] findBTerm "scan_out\[$port\]"] getNet]
-    set load ""
     for {set depth 0} {$depth < 16} {incr depth} {
         set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
+        if {$driver eq "NULL" || [[$driver getInst] findITerm SI] ne "NULL"} {
             break
         }
-        if {[[$driver getInst] findITerm SI] ne "NULL" && $load ne ""} {
-            return $load
-        }
-        set load [[$driver getInst] findITerm A]
-        if {$load eq "NULL"} {
+        set input [[$driver getInst] findITerm A]
+        if {$input eq "NULL"} {
             break
         }
-        set net [$load getNet]
+        set input_net [$input getNet]
+        set source [$input_net getFirstOutput]
+        if {[llength [$input_net getITerms]] > 2 || [llength [$input_net getBTerms]] > 0
+                || ($source ne "NULL" && [[$source getInst] findITerm SI] ne "NULL")} {
+            return $input
+        }
+        set net $input_net
     }
     utl::error FLW 207 "scan_out\[$port\] is not reached from a flip-flop through buffers."
 }

@@ -2,25 +2,27 @@ set ::clock_tree_built 1
 source [file join [file dirname [info script]] .. top open_corners.tcl]
 
 # Layers
-# As in the released top, M2 to M7, but M2 and M3 keep a twentieth of their
-# tracks for pins, not a tenth. With a tenth, an edge in the spine at
-# (137.9, 132.2 um) kept five wires on four tracks after every round.
+# As in the released top: M2 to M7, with a tenth of M2 and M3 kept for pins.
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.05
+set_global_routing_layer_adjustment M2-M3 0.10
 set_global_routing_layer_adjustment M4-M7 0.0
 
 # Overflow check
-# Another edge in the spine, beside a link gate's clock root (158.5,
-# 161.3 um), stays a track short after every round, where the root's wider
-# clock rule takes two of its two tracks. The clock nets take B0's wiring, so
-# an edge that they cross does not stop the run.
+# An edge in the spine beside a link gate's clock root (158.5, 161.3 um)
+# stays a track short after every round, where the root's wider clock rule
+# takes two of its two tracks. The clock nets take B0's wiring, so an edge
+# that they cross does not stop the run.
+if {[info exists ::env(PNR_ROUTE_HOOK)]} {
+    source $::env(PNR_ROUTE_HOOK)
+    rename over_tracks router_over_tracks
+}
 source [file join [file dirname [info script]] route_check.tcl]
 
 proc route_checked {report args} {
     file delete -force $report
     utl::teeStringBegin
     global_route -congestion_report_file $report {*}$args
-    set edges [over_tracks $report [utl::teeStringEnd]]
+    set edges [overflow_edges $report [utl::teeStringEnd]]
     if {$edges > 0} {
         utl::error FLW 170 "Global route overflows on $edges gcell edges; see $report."
     }
