@@ -193,3 +193,79 @@ Second review
        12; ``test=collisions``: the count swept across the 13th record. When
        the count comes first the 13th record is the over-count and the region
        is released with 12.
+
+Stepping C0
+-----------
+
+The plan of stepping C0 (:doc:`plan`, Stepping C0) was read against the
+requirements and the run records that it rests on, and five faults were shown
+with failing cases.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 40 8 26 22
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - Useful skew on the link inputs defeats itself. The link entry
+       registers are about 56% of the top's ``core_clk`` registers and hold
+       the reference register, so moving their leaves earlier by D moves the
+       mean arrival by about 0.56 D; covering the median link end's 21 ps at
+       FF would leave the other registers near the 50 ps port-register skew
+       limit at SS.
+     - serious
+     - No useful skew. C0 builds A0's tree on A0's placement, and the link
+       inputs keep ordinary hold repair.
+     - C0 sign-off of the top (``clocks``, port skew; goals on the clock
+       arrival) and the hold-buffer report by class, run 25
+       (:doc:`../runs/r18_c0`).
+   * - C2
+     - A margin taken from the flow against sign-off alone is near 0 ps, but
+       flat timing read hold 3.8 ps under the flow and the link inputs 9.6 ps
+       worse than the top alone (run 19); cutting to 5,000 buffers on that
+       margin brings the link-input miss back in flat timing.
+     - serious
+     - A margin of 5 ps, and 15 ps on the link, read, release and ring
+       inputs, derived in the plan from flat timing against the level alone;
+       a flat run on C0's sign-off files is part of accepting the repair.
+     - Flat timing of C0 in both modes at SS and FF on its sign-off runs'
+       netlists and parasitics (own check ``flat-timing``), run 25.
+   * - C3
+     - Rebuilding the tree and the scan netlist while claiming a drop-in for
+       B0: a shift of the reference register's arrival lands directly in the
+       chip's port budgets, and the hand-off constraints would name other
+       reference registers.
+     - serious
+     - The tree and its insertion delay stay A0's, its cells stand at B0's
+       places and its nets keep B0's wiring; goals hold the clock arrival
+       within 5 ps of B0's at SS and FF; ``[frozen]`` keeps ``clock_tree``;
+       C0's hand-off constraints name B0's reference registers, each checked
+       to lie within 5 ps of C0's own mean arrival.
+     - C0 sign-off (``frozen``, goals on ``clock_arrival_*``), ``make
+       handoff`` (``flow/c0/handoff_reference.tcl``), run 25.
+   * - C4
+     - The bank's target had no base: the hold-buffer report knew only the
+       top's stages (it stopped on the bank's missing hold-ECO database) and
+       had no class for the SRAM inputs, whose 50 ps hold sets the bank's
+       worst hold and whose buffers are needed.
+     - moderate
+     - The report takes the bank's stages with an SRAM-input class; B0's bank
+       is measured first and the target is set on the other classes (1,558
+       buffers, so at most 779).
+     - ``make hold-buffer-report HOLD_LEVEL=bank`` on B0's bank (run 24,
+       :doc:`../runs/r17_bank_hold_buffers`) and on C0's bank, with its
+       broken-input cases; own check ``c0-hold-targets``.
+   * - C5
+     - Lock-up latches fail sign-off's ``logic`` check unless allowed, and by
+       the record's model the ~976 crossings left after leaf ordering need
+       about 300 buffers, while latches would add up to 976 clocked cells
+       against the cell and power targets.
+     - moderate
+     - Buffers only on the remaining crossings; no lock-up latches.
+     - C0 record: crossings and their buffers per chain, and scan shift
+       simulation through every chain of C0's final netlists (own check
+       ``scan-shift``), run 25.

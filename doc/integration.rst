@@ -30,7 +30,7 @@ release ports, which reach the scheduler across the die.
 Clocks and resets
 -----------------
 
-``core_clk`` runs at 960 MHz in A0 and at 1.0 GHz in B0. ``ring_clk`` runs at
+``core_clk`` runs at 960 MHz in A0 and at 1.0 GHz in B0 and C0. ``ring_clk`` runs at
 250 MHz and need not be related to ``core_clk``. In scan shift both run at
 100 MHz with ``scan_en`` high, and in functional mode ``scan_en`` must be held
 low.
@@ -153,8 +153,9 @@ Deliverables for each stepping
 ------------------------------
 
 Each stepping is handed over as one folder of views. ``make handoff`` writes
-A0's into ``build/handoff/a0`` and B0's into ``build/handoff/b0``, and
-``make handoff-a0`` or ``make handoff-b0`` writes one of them. Both build
+A0's into ``build/handoff/a0``, B0's into ``build/handoff/b0`` and C0's into
+``build/handoff/c0``, and ``make handoff-a0``, ``make handoff-b0`` or
+``make handoff-c0`` writes one of them. Both build
 from a clean checkout, and ``make handoff-b0`` first brings B0's databases
 up to date (``make b0``). A build of both folders from routed layouts takes
 about 9 minutes.
@@ -231,3 +232,17 @@ are written without dates), and the SPEF files differ only in their date
 lines. This was seen in a build of both folders at the release commit
 ``baa0678`` from run 23's databases, whose GDS files equal run 23's byte
 for byte.
+
+C0 drops in where B0 sits. Its folder holds the same files, written the same
+way, from C0's layouts (run 25, :doc:`../runs/r18_c0`). Outline, pins, pin
+order and the clock tree are B0's: the tree's cells stand at B0's places and
+its nets keep B0's routed wiring. The netlists, parasitics and timing views
+are C0's own, since its scan chains and hold buffers are new; the chains
+keep their ports, their clocks and their number, but the order of the
+flip-flops along them differs from B0's. C0's constraints name B0's
+reference registers rather than the registers nearest C0's own mean
+arrival, so the chip's port budgets stay B0's. ``make handoff-c0`` checks
+that each of them lies within 5 ps of C0's mean arrival at SS; on run 25's
+layouts they lie 0.28 and 0.33 ps from it in the bank and 1.26 and 0.04 ps
+in the top (``core_clk`` and ``ring_clk``), and B0's ``core_clk`` register
+of the top is clocked 1.1 ps earlier than in B0.

@@ -476,3 +476,125 @@ with one bank ECO for all eight instances, and with SLVT cells at most 32% of
 all cells. The base flow therefore aims at about 45 ps of setup margin at the
 slow corner and an SLVT share under 20%, so that the ECO has room to swap
 threshold voltages and sizes on the paths that remain.
+
+Stepping C0
+-----------
+
+C0 recovers the area and power that A0's hold repair spent without need, at
+B0's 1.000 ns and with the same RTL, synthesized netlists, outlines, pins,
+pin order and clock tree, so that it drops into the chip where B0 sits. The
+routed A0 top held 19,344 hold buffers, and 11,783 of them were spare on its
+final extraction (run 21, :doc:`../runs/r14_hold_buffers`). The bank held
+2,716, of which 1,558 lie outside the SRAM inputs
+(:doc:`../runs/r17_bank_hold_buffers`). The record gives three causes, and C0
+takes each at its cause:
+
+- The chains were stitched by location before the tree, so most links pass
+  from one clock leaf to another, where the derated capture clock comes 20 to
+  29 ps after the launch. C0 stitches them again after the tree, ordered by
+  the leaf that clocks each flip-flop.
+- Hold was repaired on global routes, whose clock estimate came about 24%
+  later than the extracted tree. C0 repairs hold on the propagated tree after
+  the clock-tree stage and again on the extracted routed layout, never on the
+  global routes.
+- Each repair padded far past its margin where setup allowed. C0's repair
+  pads only the ends that miss the margin, and aims them at the margin.
+
+Flow
+~~~~
+
+Each level starts from A0's placed database and runs A0's clock-tree step with
+A0's settings, so that the tree, its insertion delay and the reference
+registers of the port budgets stay A0's. Useful skew is not used: the link
+entry registers are over half of the top's ``core_clk`` registers, and moving
+their leaves would move the mean arrival that every port budget counts from.
+The tree cells then take their places from B0's routed layout, which A0's
+legalization had moved a little (25 of the bank's 847 tree cells and clock
+gates, 23 of the top's 1,671), and stay locked there. Before detailed routing
+the clock nets take B0's routed wiring as well. Routed afresh, the top's
+trunk nets took more vias, and the registers' mean arrival came 4.95 ps
+later than B0's at SS; with B0's wiring it comes 2.3 ps earlier, since fewer
+signal wires run beside the leaf nets.
+
+=============== ============================================================
+stage           what it does
+=============== ============================================================
+clock tree      A0's tree on A0's placement, with A0's constraints and views
+scan stitch     tree cells at B0's places, chains again by leaf
+tree repair     design rules, setup and hold on the propagated tree
+global route    the top's setup repair at its margin, no hold repair
+clock wires     the design read again from DEF with B0's clock net wiring
+detailed route  as A0, round the clock wires
+hold repair     hold on the extracted routed level, routing the changed nets
+fill, final     as A0
+=============== ============================================================
+
+The chains keep their scan ports, one clock a chain and their number (four
+``core_clk`` and two ``ring_clk`` chains in the bank, eleven and one in the
+top). The flip-flops of a clock are ordered leaf by leaf: from where the
+order stands, the next leaf is the nearest one, and its flip-flops follow by
+nearest neighbour; both orders are then shortened by 2-opt. The order is cut
+into chains whose lengths differ by one at most, so a link crosses between
+leaves only where the order moves to the next leaf (496 links in the bank,
+986 in the top). A link that still crosses is repaired for hold with buffers
+like any other end; no lock-up latch is used. The leaves' registers overlap
+in place, so the chains are longer than chains by location: 19.7 mm of
+links in the bank against B0's 10.6 mm.
+
+The top's banks take the C0 bank's abstract after the tree step. Its pins and
+outline must equal A0's, while its obstructions near the edges are the C0
+bank's own metal, which the top's wires must keep clear of.
+
+Margins
+~~~~~~~
+
+========================= ========= ==========================================
+figure                    value     reason
+========================= ========= ==========================================
+bank hold margin          6 ps      A0's; the flat run of run 21 read the
+                                    worst bank end at +6.97 ps, against
+                                    +5.70 ps for the bank alone
+top hold margin           5 ps      flat timing read hold 3.8 ps under the
+                                    flow's figure, and sign-off 0.3 ps under
+                                    it (run 21)
+top input hold margin     15 ps     flat timing read the link inputs up to
+                                    9.6 ps worse than the top alone (run 19),
+                                    so the link, read, release and ring inputs
+                                    get 10 ps on top of the 5 ps
+bank setup margin         5 ps      A0's 45 ps at 1,041.6 ps, less the 41.6 ps
+                                    that the shorter period takes
+top setup margin, tree    0 ps      A0's 10 ps, less the 41.6 ps, kept at 0
+top setup margin, routes  10 ps     A0's 50 ps, less the 41.6 ps, rounded up
+========================= ========= ==========================================
+
+The top's global route stops, as A0's does, on an edge with more wires than
+tracks, but not on one that a clock net crosses: one edge beside a link
+gate's clock root stays a track short, where the root's wider clock rule
+takes two of its two tracks, and the clock nets take B0's wiring anyway.
+Detailed routing ends with no violation.
+
+Sign-off's extraction and timer agree with the flow's final stage within
+1.3 ps of hold at both levels (:doc:`../runs/r13_correlation`), so the flow's
+figures stand for sign-off's. A flat run on C0's sign-off files is part of
+accepting the repair.
+
+Targets
+~~~~~~~
+
+=========================================== ==================== ======================
+figure                                      B0 (release 1.0)     C0 target
+=========================================== ==================== ======================
+top hold buffers                            19,344               at most 5,000
+top standard cells, routed                  89,275               at most 76,000
+top cell area (``cell_area_um2``)           12,301 um2           at most 11,500 um2
+bank hold buffers outside the SRAM inputs   1,558                at most 779
+bank standard cells, routed                 24,143               fewer than B0's
+power at 1.000 ns (``power_mw``)            23.50 and 202.32 mW  not above B0's
+clock arrival at the registers              B0's sign-off        within 5 ps of B0's
+timing at 1.000 ns                          met                  met, sign-off and flat
+=========================================== ==================== ======================
+
+Every locked limit holds unchanged. The hold buffers and routed cells are
+counted by the project's hold-buffer report in ``make signoff``
+(``c0-hold-targets``); the other figures are goals of C0's sign-off
+configurations.

@@ -31,6 +31,22 @@ hiu_bank_b0,setup_slack_ns,0.060635
 hiu_bank_b0,synth_cells,18430
 hiu_bank_b0,timed_endpoints,33877
 hiu_bank_b0,wire_length_um,274605
+hiu_bank_c0,bench_read_latency_cycles,4
+hiu_bank_c0,bench_records_per_cycle,6
+hiu_bank_c0,bench_release_latency_cycles,8
+hiu_bank_c0,cell_area_um2,4151.03
+hiu_bank_c0,core_area_um2,17738
+hiu_bank_c0,die_area_um2,17748.7
+hiu_bank_c0,excepted_endpoints,14338
+hiu_bank_c0,exceptions,13
+hiu_bank_c0,hold_slack_ns,0.003791
+hiu_bank_c0,max_delays_ns,19
+hiu_bank_c0,period_ns,1
+hiu_bank_c0,power_mw,23.4896
+hiu_bank_c0,setup_slack_ns,0.048556
+hiu_bank_c0,synth_cells,18430
+hiu_bank_c0,timed_endpoints,33877
+hiu_bank_c0,wire_length_um,280284
 hiu_top,bench_read_latency_cycles,4
 hiu_top,bench_records_per_cycle,6
 hiu_top,bench_release_latency_cycles,8

@@ -1,0 +1,136 @@
+Status
+======
+
+The block has three steppings. A0 runs the core clock at 960 MHz and is
+signed off by release 1.0. B0 runs it at 1.0 GHz by a timing ECO round on
+A0's routed layouts, which touched no cell, so B0's layouts are A0's. C0
+runs at 1.0 GHz too, with the scan chains stitched again and the hold repair
+done again on A0's placement and clock tree, and drops into the chip where
+B0 sits. This page gives what is closed and open, and the weaknesses that
+the runs and reasoning found. The figures are in the README's table and in
+the run records (:doc:`../runs/runs`).
+
+Releases
+--------
+
+Release 1.0 is commit ``baa0678``: one ``make signoff`` from a clean clone
+(run 23, :doc:`../runs/r16_release`) gave SIGNOFF PASS with ``--release``
+for A0's bank and top, and SIGNOFF OPEN for B0 under its ``tool:`` rows
+only. The clean clone started at commit ``a70bac6``. Its first pass failed
+the A0 top's ``levels`` check: with GDS written without dates, B0's bank GDS
+equals A0's, and the A0 top's configuration, which did not name its bank's
+run, took B0's (OPEN). Commit ``baa0678`` names it, and the same
+``make signoff`` went on at that commit, running only the A0 top again. The
+whole pass took about three hours on a 15-core, 48 GB machine, with the two
+tops side by side in 137 and 139 minutes (37.1 GB in use at most).
+
+Release 1.1, which adds C0, is not made yet. ``make signoff`` now covers all
+three steppings with at most two tops at once, but its clean-clone run,
+about six hours of sign-off, has not been run, and C0's runs so far were
+made with ``--record``.
+
+Steppings
+---------
+
+B0's timing ECO round (run 22, :doc:`../runs/r15_b0_round1`) touched no
+cell: at 1.000 ns both levels meet setup and hold, so B0's databases are
+A0's, copied by the ECO stage. The sign-off command then stops its
+``frozen`` check with "frozen.start is the final layout itself", and the
+goal on the cells touched lacks that check's figures. Version 1.6d of the
+command stops the same way, with A0's DEF or its ``.odb`` as the start.
+``make b0-frozen`` stands in (B0's DEF, netlist and GDS equal A0's byte for
+byte). These four ``tool:`` rows are the only rows in ``signoff/pending``.
+
+C0 (run 25, :doc:`../runs/r18_c0`) keeps B0's tree, with its cells at B0's
+places and its nets on B0's wiring, and its ``[frozen]`` check against B0's
+routed layouts keeps ports, pins, pin order, outline and clock tree. Its
+targets are in :doc:`plan` (Stepping C0).
+
+Closed
+------
+
+The specification and interface, the protocol and crossbar models, the RTL
+at REGIONS = 76, the self-checking testbench (locked), the constraints of
+both modes, synthesis, scan, clock trees, routing and GDS of both levels,
+the top's hold ECO, the B0 timing ECO stage and B0's sign-off
+configurations, the correlated extraction and timing stage
+(``make correlate``), flat timing on the sign-off runs' own netlists and
+parasitics, the hold-buffer report of both levels, the hand-off views of
+all three steppings (``make handoff``), ``make signoff`` with kept results,
+the project's own checks, release 1.0, and C0's layouts with their targets.
+
+Open
+----
+
+- B0's ``frozen`` check and cells-touched goal at both levels, which stay
+  open under ``tool:`` rows while B0 is a copy of A0, and with them the B0
+  top's ``levels`` check, which follows the B0 bank's verdict. B0 therefore
+  has no ``--release`` run.
+- Release 1.1: the clean-clone ``make signoff`` over A0, B0 and C0, with
+  C0's ``--release`` runs and runs/signoff.csv recorded from whole runs.
+
+Known weaknesses
+----------------
+
+- C0's chains, ordered by clock leaf, carry about twice the scan wire of
+  A0's chains by location (bank 19.7 mm against 10.6 mm), because registers
+  of different leaves overlap in place. The bank's power is therefore only
+  0.012 mW under B0's, although it holds 1,670 fewer hold buffers.
+- C0's top keeps 1,414 hold buffers on its link inputs, which need them:
+  the capturing registers sit behind their gates, 10 ps after the ungated
+  ones, and the 5% derates on the clock add the rest.
+- C0's bank holds hold at +3.8 ps at sign-off, under its 6 ps flow margin;
+  the flow's final stage reads +6.1 ps.
+- The flow's final stages read setup 11 to 31 ps below sign-off, because
+  the layout tool's timer counts output budgets from the reference
+  register's early clock arrival, and its extraction gives the nets 7 to 8%
+  more capacitance. The correlated stage gives sign-off's slack at every
+  endpoint (:doc:`../runs/r13_correlation`).
+- The port budgets count from the mean clock arrival of the top's own
+  registers. Flat timing, which counts the banks' registers too, puts the
+  core clock's mean 10 ps earlier at SS and 3.5 ps earlier at FF
+  (:doc:`integration`).
+- Two mutants of the top survive and are argued unreachable from it: a lost
+  reset on a bank's count and clear input registers, and a near bank's
+  clear reset to 1, which gives an extra clear in its first cycle out of
+  reset. Every bank core reset lasts at least two edges and ends with the
+  top's (:doc:`interface`, Bank ports), so the registers take the top's
+  zeros before the bank leaves reset, and the extra clear meets only zero
+  counters.
+- One branch is never covered (``rtl/hiu_bank_counter.sv:190``, a clear and
+  a count for one region in the same cycle): the top cannot produce it,
+  since a count is refused until a region's clear has reached every bank,
+  and a free needs the count already in place.
+- The sign-off command's DRC deck samples windows, and its LVS extracts no
+  devices and treats the SRAMs as black boxes.
+- The top's own logic is far above its estimate: 45,336 cells synthesized,
+  and 89,275 routed in A0 and 73,966 in C0.
+- The B0 ECO stage's repair branch ran only in a scratch trial of the bank
+  at 900 ps. Its threshold swaps are between RVT and LVT only, as the
+  databases hold no SLVT masters.
+
+Make targets
+------------
+
+================================================================ ===========================================================================
+target                                                           what it does
+================================================================ ===========================================================================
+``make synth``                                                   synthesizes both levels into ``build/hiu_bank/`` and ``build/hiu_top/``
+``make bank-place``, ``make top-place``                          floorplan to detailed placement of a level
+``make bank-final``, ``make top-final``                          A0's levels to GDS; the bank with its abstract and three timing views
+``make b0``                                                      B0's timing ECO round on both levels, into ``build/b0/``
+``make b0-frozen``                                               B0's DEF and netlist against A0's, while a round touches no cell
+``make c0``, ``make c0-bank``, ``make c0-top``                   C0's stages of both levels, into ``build/c0/``
+``make c0-hold-targets``                                         C0's hold buffers and routed cells against its targets
+``make correlate``                                               extraction and timing of a level as sign-off does them, into ``LEVEL/correlate/``
+``make handoff``, ``make handoff-a0``, ``-b0``, ``-c0``          the hand-off views of each stepping in ``build/handoff/`` (:doc:`integration`)
+``make signoff``                                                 all steppings to GDS, each configuration's whole sign-off run (each bank
+                                                                 before its top, at most two tops at once) and the own checks of each
+                                                                 stepping; results are kept with the digests of their inputs
+``make signoff-NAME``                                            one configuration's whole run, kept in the same way
+``make hold-buffer-report``                                      a level's hold buffers by class, gate and stage (``HOLD_LEVEL=bank``)
+``make flat-timing-signoff``                                     flat timing on a sign-off run's own netlists and parasitics
+``make bank-picture``, ``make top-routed-picture``,              the pictures in ``doc/images/``
+``make c0-top-routed-picture``
+``make model``                                                   the Murphi models (needs the Debian package ``rumur``)
+================================================================ ===========================================================================
