@@ -57,7 +57,8 @@ configurations, the correlated extraction and timing stage
 (``make correlate``), flat timing on the sign-off runs' own netlists and
 parasitics, the hold-buffer report of both levels, the hand-off views of
 all three steppings (``make handoff``), ``make signoff`` with kept results,
-the project's own checks, release 1.0, and C0's layouts with their targets.
+the project's own checks, release 1.0, C0's layouts with their hold-buffer
+and cell targets, and C0's bank (SIGNOFF PASS).
 
 Open
 ----
@@ -66,6 +67,12 @@ Open
   open under ``tool:`` rows while B0 is a copy of A0, and with them the B0
   top's ``levels`` check, which follows the B0 bank's verdict. B0 therefore
   has no ``--release`` run.
+- C0's top: its sign-off (run 25) failed ``slack`` on one shift-mode hold
+  endpoint, ``scan_en`` to ``bank_cnt_valid[7]/SE`` (-2.5 ps at SS, -10.9 ps
+  at FF), and flat timing fails on the same pin. The flow now repairs
+  ``scan_en``'s hold, and the correlated stage reads the rebuilt top at
+  +2.95 ps, but its sign-off has not been run again. The row stands in
+  ``signoff/pending``.
 - Release 1.1: the clean-clone ``make signoff`` over A0, B0 and C0, with
   C0's ``--release`` runs and runs/signoff.csv recorded from whole runs.
 

@@ -61,6 +61,12 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 23  baa0678      top     76    release (PASS)        +78.4     0         +10.8  0          0      627.6 x 330.48 um, 74%         :doc:`r16_release`
 23  a70bac6      bank    76    B0 sign-off (OPEN)    +60.6     0         +5.7   0          0      149.4 x 118.8 um, 56.1%        :doc:`r16_release`
 23  a70bac6      top     76    B0 sign-off (OPEN)    +59.6     0         +10.8  0          0      627.6 x 330.48 um, 74%         :doc:`r16_release`
+24  f923738      bank    76    B0 hold buffers       --        --        --     --         --     2,716 hold buffers             :doc:`r17_bank_hold_buffers`
+25  5f39d40      top     76    C0 pass 1, final      +32.9     0         +5.1   0          0      arrival 4.95 ps late           :doc:`r18_c0`
+25  1ece0dc      bank    76    C0 sign-off (FAIL)    +46.1     0         +3.0   0          0      power 23.503 mW                :doc:`r18_c0`
+25  19f6b8e      bank    76    C0 sign-off (PASS)    +48.6     0         +3.8   0          0      149.4 x 118.8 um, 55.5%        :doc:`r18_c0`
+25  19f6b8e      top     76    C0 sign-off (FAIL)    --        --        --     --         --     equiv: chain end moved         :doc:`r18_c0`
+25  93db8e8      top     76    C0 sign-off (FAIL)    +46.5     0         -10.9  0          0      627.6 x 330.48 um              :doc:`r18_c0`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -82,3 +88,5 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r14_hold_buffers
    r15_b0_round1
    r16_release
+   r17_bank_hold_buffers
+   r18_c0
