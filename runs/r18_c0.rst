@@ -232,3 +232,6 @@ Not checked
   violations, judged them.
 - The offsets of B0's reference registers were timed with the SS libraries
   alone, as the hand-off constraints are written.
+- Run 26 (:doc:`r19_c0_signoff`) rebuilt commit ``90cbc69``'s layout at
+  ``498a8a4`` and gave C0's top SIGNOFF PASS with ``--record``, with flat
+  timing met in both modes.

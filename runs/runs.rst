@@ -67,6 +67,8 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 25  19f6b8e      bank    76    C0 sign-off (PASS)    +48.6     0         +3.8   0          0      149.4 x 118.8 um, 55.5%        :doc:`r18_c0`
 25  19f6b8e      top     76    C0 sign-off (FAIL)    --        --        --     --         --     equiv: chain end moved         :doc:`r18_c0`
 25  93db8e8      top     76    C0 sign-off (FAIL)    +46.5     0         -10.9  0          0      627.6 x 330.48 um              :doc:`r18_c0`
+26  498a8a4      bank    76    C0 sign-off (PASS)    +48.6     0         +3.8   0          0      release run, record 18 of 18   :doc:`r19_c0_signoff`
+26  498a8a4      top     76    C0 sign-off (PASS)    +62.4     0         +2.95  0          0      10,916 um2, 201.58 mW          :doc:`r19_c0_signoff`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -90,3 +92,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r16_release
    r17_bank_hold_buffers
    r18_c0
+   r19_c0_signoff
