@@ -24,10 +24,12 @@ run, took B0's (OPEN). Commit ``baa0678`` names it, and the same
 whole pass took about three hours on a 15-core, 48 GB machine, with the two
 tops side by side in 137 and 139 minutes (37.1 GB in use at most).
 
-Release 1.1, which adds C0, is not made yet. ``make signoff`` now covers all
-three steppings with at most two tops at once, but its clean-clone run,
-about six hours of sign-off, has not been run, and C0's runs so far were
-made with ``--record``.
+Release 1.1, which adds C0, is not made yet. ``make signoff`` covers all
+three steppings with at most two tops at once. Its clean-clone run at
+commit ``498a8a4`` gave the three banks (A0 PASS and C0 PASS with
+``--release``, B0 OPEN under its ``tool:`` rows) and was stopped before any
+top ran. C0's top has signed off with ``--record`` only (run 26,
+:doc:`../runs/r19_c0_signoff`).
 
 Steppings
 ---------
@@ -41,7 +43,7 @@ command stops the same way, with A0's DEF or its ``.odb`` as the start.
 ``make b0-frozen`` stands in (B0's DEF, netlist and GDS equal A0's byte for
 byte). These four ``tool:`` rows are the only rows in ``signoff/pending``.
 
-C0 (run 25, :doc:`../runs/r18_c0`) keeps B0's tree, with its cells at B0's
+C0 (runs 25 and 26, :doc:`../runs/r18_c0`, :doc:`../runs/r19_c0_signoff`) keeps B0's tree, with its cells at B0's
 places and its nets on B0's wiring, and its ``[frozen]`` check against B0's
 routed layouts keeps ports, pins, pin order, outline and clock tree. Its
 targets are in :doc:`plan` (Stepping C0).
@@ -57,8 +59,8 @@ configurations, the correlated extraction and timing stage
 (``make correlate``), flat timing on the sign-off runs' own netlists and
 parasitics, the hold-buffer report of both levels, the hand-off views of
 all three steppings (``make handoff``), ``make signoff`` with kept results,
-the project's own checks, release 1.0, C0's layouts with their hold-buffer
-and cell targets, and C0's bank (SIGNOFF PASS).
+the project's own checks, release 1.0, C0's layouts with all their targets, and C0's bank and top
+(SIGNOFF PASS, run 26; flat timing met in both modes).
 
 Open
 ----
@@ -67,14 +69,8 @@ Open
   open under ``tool:`` rows while B0 is a copy of A0, and with them the B0
   top's ``levels`` check, which follows the B0 bank's verdict. B0 therefore
   has no ``--release`` run.
-- C0's top: its sign-off (run 25) failed ``slack`` on one shift-mode hold
-  endpoint, ``scan_en`` to ``bank_cnt_valid[7]/SE`` (-2.5 ps at SS, -10.9 ps
-  at FF), and flat timing fails on the same pin. The flow now repairs
-  ``scan_en``'s hold, and the correlated stage reads the rebuilt top at
-  +2.95 ps, but its sign-off has not been run again. The row stands in
-  ``signoff/pending``.
 - Release 1.1: the clean-clone ``make signoff`` over A0, B0 and C0, with
-  C0's ``--release`` runs and runs/signoff.csv recorded from whole runs.
+  C0's top run with ``--release`` against its recorded figures.
 
 Known weaknesses
 ----------------
@@ -83,9 +79,12 @@ Known weaknesses
   A0's chains by location (bank 19.7 mm against 10.6 mm), because registers
   of different leaves overlap in place. The bank's power is therefore only
   0.012 mW under B0's, although it holds 1,670 fewer hold buffers.
-- C0's top keeps 1,414 hold buffers on its link inputs, which need them:
+- C0's top keeps 1,430 hold buffers on its link inputs, which need them:
   the capturing registers sit behind their gates, 10 ps after the ungated
   ones, and the 5% derates on the clock add the rest.
+- C0's top meets hold at +2.95 ps at sign-off and +2.94 ps flat (FF),
+  under the 5 ps margin that its hold repair aims at; which end it is and
+  why the repair left it there was not traced.
 - C0's bank holds hold at +3.8 ps at sign-off, under its 6 ps flow margin;
   the flow's final stage reads +6.1 ps.
 - The flow's final stages read setup 11 to 31 ps below sign-off, because
@@ -111,7 +110,7 @@ Known weaknesses
 - The sign-off command's DRC deck samples windows, and its LVS extracts no
   devices and treats the SRAMs as black boxes.
 - The top's own logic is far above its estimate: 45,336 cells synthesized,
-  and 89,275 routed in A0 and 73,966 in C0.
+  and 89,275 routed in A0 and 72,608 in C0.
 - The B0 ECO stage's repair branch ran only in a scratch trial of the bank
   at 900 ps. Its threshold swaps are between RVT and LVT only, as the
   databases hold no SLVT masters.
