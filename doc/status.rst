@@ -26,10 +26,18 @@ tops side by side in 137 and 139 minutes (37.1 GB in use at most).
 
 Release 1.1, which adds C0, is not made yet. ``make signoff`` covers all
 three steppings with at most two tops at once. Its clean-clone run at
-commit ``498a8a4`` gave the three banks (A0 PASS and C0 PASS with
-``--release``, B0 OPEN under its ``tool:`` rows) and was stopped before any
-top ran. C0's top has signed off with ``--record`` only (run 26,
-:doc:`../runs/r19_c0_signoff`).
+commit ``5b6ef8f`` (run 27, :doc:`../runs/r20_release_1_1`) rebuilt every
+layout with the same MD5 sums and gave five of the six configurations:
+A0's bank and top and C0's bank SIGNOFF PASS with ``--release`` (record
+18 of 18 each), B0's bank and top SIGNOFF OPEN under their ``tool:`` rows
+only, with every figure as in release 1.0 and run 26, and the own checks of
+A0 and B0 all pass. C0's top did not run there: started by hand beside the
+last audits of the two other tops, it was stopped by the kernel for lack of
+memory after 13 minutes, and there was no time left to run it alone. C0's
+top has signed off with ``--record`` only (run 26,
+:doc:`../runs/r19_c0_signoff`). The clone keeps the five finished runs with
+their inputs' digests, so ``make signoff`` at a commit that changes none of
+those inputs runs only C0's top and C0's own checks.
 
 Steppings
 ---------
@@ -69,12 +77,18 @@ Open
   open under ``tool:`` rows while B0 is a copy of A0, and with them the B0
   top's ``levels`` check, which follows the B0 bank's verdict. B0 therefore
   has no ``--release`` run.
-- Release 1.1: the clean-clone ``make signoff`` over A0, B0 and C0, with
-  C0's top run with ``--release`` against its recorded figures.
+- Release 1.1: C0's top, run with ``--release`` against its recorded
+  figures, and C0's own checks, in the clean-clone ``make signoff`` of
+  run 27, whose other five configurations have ended.
 
 Known weaknesses
 ----------------
 
+- A top's sign-off run holds 12.5 GB in its own process for hours, and
+  three at once do not fit in 48 GB (run 27): the Makefile's limit of two
+  tops stands, so a clean-clone ``make signoff`` of all three steppings
+  takes more than six hours on this machine when the tops' slow-corner audits
+  run 44 to 57 minutes each, as in run 27.
 - C0's chains, ordered by clock leaf, carry about twice the scan wire of
   A0's chains by location (bank 19.7 mm against 10.6 mm), because registers
   of different leaves overlap in place. The bank's power is therefore only
@@ -83,8 +97,18 @@ Known weaknesses
   the capturing registers sit behind their gates, 10 ps after the ungated
   ones, and the 5% derates on the clock add the rest.
 - C0's top meets hold at +2.95 ps at sign-off and +2.94 ps flat (FF),
-  under the 5 ps margin that its hold repair aims at; which end it is and
-  why the repair left it there was not traced.
+  under the 5 ps margin that its hold repair aims at. Traced in run 27 on
+  the correlated stage (FF, both modes give the same end): the end is a
+  scan link with no cell between the registers,
+  ``u_crossbar.g_bank[1].bank_data[79]`` QN to
+  ``u_crossbar.g_bank[2].bank_data[29]`` SI, whose launch and capture sit
+  behind two different clock gates, the capture 50 ps later. The flow's
+  timer reads that end at +5.56 ps, so the repair left it alone; sign-off's
+  timing puts the capture clock 8.3 ps later and the data 5.7 ps later
+  than the flow's timer does, which takes 2.6 ps off. In all, 13 ends lie
+  under +5 ps on the correlated stage (+2.95 to +4.98 ps), every one a scan
+  input (SI), and the flow's timer reads each above +5 ps. The repair's
+  margin does not cover this gap between the two timers on scan links.
 - C0's bank holds hold at +3.8 ps at sign-off, under its 6 ps flow margin;
   the flow's final stage reads +6.1 ps.
 - The flow's final stages read setup 11 to 31 ps below sign-off, because

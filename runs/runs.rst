@@ -69,6 +69,10 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 25  93db8e8      top     76    C0 sign-off (FAIL)    +46.5     0         -10.9  0          0      627.6 x 330.48 um              :doc:`r18_c0`
 26  498a8a4      bank    76    C0 sign-off (PASS)    +48.6     0         +3.8   0          0      release run, record 18 of 18   :doc:`r19_c0_signoff`
 26  498a8a4      top     76    C0 sign-off (PASS)    +62.4     0         +2.95  0          0      10,916 um2, 201.58 mW          :doc:`r19_c0_signoff`
+27  5b6ef8f      bank    76    release 1.1 (A0 PASS) +97.9     0         +5.7   0          0      record 18 of 18                :doc:`r20_release_1_1`
+27  5b6ef8f      top     76    release 1.1 (A0 PASS) +78.4     0         +10.8  0          0      record 18 of 18                :doc:`r20_release_1_1`
+27  5b6ef8f      bank    76    release 1.1 (C0 PASS) +48.6     0         +3.8   0          0      record 18 of 18                :doc:`r20_release_1_1`
+27  5b6ef8f      top     76    release 1.1 (C0)      --        --        --     --         --     not run: out of memory         :doc:`r20_release_1_1`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -93,3 +97,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r17_bank_hold_buffers
    r18_c0
    r19_c0_signoff
+   r20_release_1_1

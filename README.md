@@ -47,24 +47,35 @@ The A0 and B0 figures come from release 1.0, commit `baa0678` (run 23),
 whose layouts this project rebuilds byte for byte (top DEF MD5
 `3b9346bf...`, bank `fc221e33...`, rebuilt again from an empty build
 folder at commit `498a8a4`). The C0 figures come from run 26 at commit
-`498a8a4` (C0's top DEF MD5 `e100fd1d...`, bank `b98dbe1e...`); the later
-commits up to this README's change only documents and run records.
+`498a8a4` (C0's top DEF MD5 `e100fd1d...`, bank `b98dbe1e...`). Run 27,
+a clean-clone rebuild at commit `5b6ef8f`, gave the same MD5 sums for all
+six layouts and the same sign-off figures for the five runs that ended;
+the later commits up to this README's change only documents and run
+records.
 
 ## Status
 
 - **Signed off:** A0 at 960 MHz, release 1.0 (commit `baa0678`).
 - **B0** stays SIGNOFF OPEN under four `tool:` rows: its layouts are A0's,
   and the sign-off command refuses a `frozen` start equal to the final
-  layout. `make b0-frozen` stands in.
+  layout (retried with version 1.6d in run 27). `make b0-frozen` stands in.
 - **C0:** SIGNOFF PASS at both levels (run 26): the bank with
   `--release`, the top with `--record`, which wrote its figures to
   [runs/signoff.csv](runs/signoff.csv). Every C0 target is met, and flat
   timing meets setup and hold in both modes. Run 25's shift-mode hold miss
   on `scan_en` is gone, and its row is no longer in
   [signoff/pending](signoff/pending).
-- **Release 1.1** is not made: its clean-clone `make signoff` over the three
-  steppings has run its three banks only (A0 and C0 PASS with `--release`,
-  B0 OPEN under its `tool:` rows); no top has run there.
+- **Release 1.1** is not made. Its clean-clone `make signoff` at commit
+  `5b6ef8f` (run 27, [runs/r20_release_1_1.rst](runs/r20_release_1_1.rst))
+  rebuilt every layout with the same MD5 sums and ended five of its six
+  sign-off runs: A0's bank and top and C0's bank PASS with `--release`,
+  B0's bank and top OPEN under their `tool:` rows, all figures as before,
+  and A0's and B0's own checks pass. C0's top ran out of memory when
+  started beside the two other tops, and was not run again; it and C0's own
+  checks are what remain.
+- C0's top's worst hold end (+2.95 ps) is traced to scan links that the
+  flow's timer reads about 2.6 ps better than sign-off does; see
+  [doc/status.rst](doc/status.rst).
 
 What is closed and open, and the known weaknesses, are in
 [doc/status.rst](doc/status.rst).
