@@ -58,6 +58,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
+      "+test=step_start",
       "+test=latency",
       "+test=core_reset",
       "+test=ring_reset",

@@ -169,6 +169,20 @@ module hiu_tb;
   localparam int FILL_BANK = 6;
   localparam int LONE_RECORDS = 72;
 
+  // Edges that the interface and the latency table give
+  localparam int CLEAR_EDGES = 6;
+  localparam int COUNT_IDLE_EDGES = 8;
+  localparam int LINK_CLOSE_EDGES = 4;
+  localparam int LINK_OPEN_EDGES = 5;
+
+  // Step-start throughput floors and the goal
+  localparam int STEP_START_STEPS = 16;
+  localparam int STEP_START_SUBBOXES = 4;
+  localparam int STEP_START_RECORDS = 64;
+  localparam real STEP_START_FLOOR_ROUND_ROBIN = 5.65;
+  localparam real STEP_START_FLOOR_RANDOM = 5.97;
+  localparam real THROUGHPUT_GOAL = 5.99;
+
   // Link drivers
   fifo #(link_item_t) link_q[PORTS];
   bit link_pause[PORTS] = '{default: 1'b0};
@@ -222,6 +236,14 @@ module hiu_tb;
   int core_reset_edges = 0;
   int ring_reset_edges = 0;
 
+  // Link ports in a ring reset, as core cycle numbers
+  bit ring_close_armed = 1'b0;
+  bit ring_close_failed = 1'b0;
+  int ring_third_edge = 0;
+  int core_release_cycle = -1;
+  int ring_first_open = -1;
+  int ring_last_open = -1;
+
   // Register ring
   ring_item_t ring_tx_q[$];
   ring_item_t ring_sent_q[$];
@@ -245,6 +267,16 @@ module hiu_tb;
   int window_end = 0;
   int window_accepted = 0;
   int window_starved = 0;
+
+  // Step-start throughput
+  bit step_start_on = 1'b0;
+  bit step_start_random = 1'b0;
+  int step_start_next = 0;
+  int step_start_first_tag[STEP_START_STEPS];
+  int step_start_last_tag[STEP_START_STEPS];
+  int step_start_port_tag[STEP_START_STEPS][PORTS];
+  int step_start_pushed[REGIONS] = '{default: -1};
+  int unsigned interleave_seed = 1;
 
   // Errors and end of run
   function automatic void fail(string message);
@@ -297,6 +329,7 @@ module hiu_tb;
     end
     else begin
       core_reset_edges = 0;
+      ring_close_monitor();
       ready_monitor();
       link_monitor();
       release_monitor();
@@ -306,6 +339,8 @@ module hiu_tb;
 
     if (workload_on)
       workload_fill();
+    if (step_start_on)
+      step_start_fill();
     core_drive();
   end
 
@@ -363,6 +398,35 @@ module hiu_tb;
       if (taken_before[p])
         taken_since_reset[p]++;
     end
+  endfunction
+
+  // Every link ready is low after the fourth core edge that follows the third ring_clk edge seeing
+  // ring_rst_n low, until the test sets map_valid again. A core reset that ends inside the ring
+  // reset opens the ports at its fifth core edge at the earliest.
+  function automatic void ring_close_monitor();
+    bit open;
+    if (!ring_close_armed)
+      return;
+    open = 1'b0;
+    for (int p = 0; p < PORTS; p++)
+      if (link_ready[p] === 1'b1)
+        open = 1'b1;
+    if (!open)
+      return;
+
+    if (!ring_close_failed && core_release_cycle >= 0 && cycle <= core_release_cycle + LINK_OPEN_EDGES) begin
+      ring_close_failed = 1'b1;
+      fail($sformatf("link ports ready after core edge %0d from the release of core_rst_n; they open at edge %0d",
+                     cycle - 1 - core_release_cycle, LINK_OPEN_EDGES));
+    end
+    if (!ring_close_failed && ring_third_edge > 0 && cycle > ring_third_edge + LINK_CLOSE_EDGES) begin
+      ring_close_failed = 1'b1;
+      fail($sformatf("link ports still ready after core edge %0d from the third ring_clk edge of the ring reset; they close within %0d",
+                     cycle - 1 - ring_third_edge, LINK_CLOSE_EDGES));
+    end
+    if (ring_first_open < 0)
+      ring_first_open = cycle;
+    ring_last_open = cycle;
   endfunction
 
   function automatic void link_monitor();
@@ -591,6 +655,8 @@ module hiu_tb;
           fail("ring_out_valid high in ring reset");
       end
       ring_reset_edges++;
+      if (ring_reset_edges == 3)
+        ring_third_edge = cycle;
       ring_sent_q.delete();
     end
     else begin
@@ -876,6 +942,77 @@ module hiu_tb;
     end
   endfunction
 
+  // The random interleave draws from its own generator, so that its figure does not move with
+  // the simulator's seed
+  function automatic int interleave_draw(int range);
+    interleave_seed ^= interleave_seed << 13;
+    interleave_seed ^= interleave_seed >> 17;
+    interleave_seed ^= interleave_seed << 5;
+    return int'(interleave_seed % range);
+  endfunction
+
+  // One port's step. The count of sub-box j follows the port's data record 64j + 2p, so that the
+  // six ports do not hand the count unit their counts in one cycle. Even and odd steps use two
+  // sets of 24 regions to keep the input rule.
+  function automatic void step_start_port(int step, int port);
+    int regions[STEP_START_SUBBOXES];
+    int next_seq[STEP_START_SUBBOXES];
+    for (int j = 0; j < STEP_START_SUBBOXES; j++) begin
+      int region;
+      region = ((step % 2) * PORTS + port) * STEP_START_SUBBOXES + j;
+      if (step_start_pushed[region] >= 0
+          && (free_edge[region] < step_start_pushed[region] || cycle + 1 - free_edge[region] < 16))
+        fail($sformatf("step start: region %0d starts step %0d less than 16 cycles after its free", region, step));
+      step_start_pushed[region] = cycle;
+      regions[j] = region;
+      next_seq[j] = 0;
+    end
+
+    step_start_port_tag[step][port] = link_next_tag;
+    for (int i = 0; i < STEP_START_SUBBOXES * STEP_START_RECORDS; i++) begin
+      int pick;
+      if (step_start_random) begin
+        int left;
+        int draw;
+        left = 0;
+        for (int j = 0; j < STEP_START_SUBBOXES; j++)
+          if (next_seq[j] < STEP_START_RECORDS)
+            left++;
+        draw = interleave_draw(left);
+        pick = 0;
+        while (next_seq[pick] >= STEP_START_RECORDS || draw > 0) begin
+          if (next_seq[pick] < STEP_START_RECORDS)
+            draw--;
+          pick++;
+        end
+      end
+      else begin
+        pick = i % STEP_START_SUBBOXES;
+      end
+      void'(send(port, region_record(regions[pick], next_seq[pick])));
+      next_seq[pick]++;
+      if (i % STEP_START_RECORDS == 2 * port)
+        void'(send(port, region_count(regions[i / STEP_START_RECORDS], STEP_START_RECORDS)));
+    end
+  endfunction
+
+  // The next step goes to all six ports in the cycle after the last port has handed over its
+  // last record, so a port that finishes first waits for the others
+  function automatic void step_start_fill();
+    int step;
+    if (step_start_next >= STEP_START_STEPS)
+      return;
+    for (int p = 0; p < PORTS; p++)
+      if (link_q[p].size() > 0)
+        return;
+    step = step_start_next;
+    step_start_first_tag[step] = link_next_tag;
+    for (int p = 0; p < PORTS; p++)
+      step_start_port(step, p);
+    step_start_last_tag[step] = link_next_tag - 1;
+    step_start_next++;
+  endfunction
+
   // Step counts of the region runs. They differ between regions in every step, and over
   // steps 0 to 2 every region has shares with each of bits 0 to 3 set, and share 0 in some banks.
   function automatic int mix_count(int region, int step);
@@ -928,12 +1065,16 @@ module hiu_tb;
   endfunction
 
   // Offsets swept around an event; the outcome must flip once, from the early-arrival one
-  // to the late-arrival one, and both must be seen
-  function automatic void check_sweep(string name, int offsets[$], bit late[$]);
+  // to the late-arrival one, and both must be seen. Where the documents fix the outcome, it
+  // is the early one at every offset up to early_until and the late one from late_from on.
+  function automatic void check_sweep(string name, int offsets[$], bit late[$], int early_until = -1000,
+                                      int late_from = 1000);
     int flips;
     int first_late;
+    bit outside;
     flips = 0;
     first_late = 999;
+    outside = 1'b0;
     foreach (late[i]) begin
       if (i > 0 && late[i] != late[i - 1])
         flips++;
@@ -944,6 +1085,17 @@ module hiu_tb;
              offsets[offsets.size() - 1], first_late);
     if (late.size() == 0 || late[0] || !late[late.size() - 1] || flips != 1)
       fail($sformatf("%s: outcomes do not change exactly once over the sweep", name));
+    foreach (late[i])
+      if ((late[i] && offsets[i] <= early_until) || (!late[i] && offsets[i] >= late_from))
+        outside = 1'b1;
+    if (outside)
+      fail($sformatf("%s: late outcome from offset %0d, where the documents give the early one up to %0d and the late one from %0d",
+                     name, first_late, early_until, late_from));
+  endfunction
+
+  // Edges from a take at a link port to the edge at which the bank counts the record
+  function automatic int counted_edges(int bank);
+    return (bank % 4 >= 2) ? 6 : 5;
   endfunction
 
   // Timed steps sit in a class so that the simulator builds each once instead of inlining it at every call
@@ -1220,6 +1372,93 @@ module hiu_tb;
         fail("no region started its next step exactly 16 cycles after its free");
       $display("FIGURE records_per_cycle %0.3f", real'(window_accepted) / real'(window_length));
       check_errors("workload");
+    endtask
+
+    // Every step starts at sequence 0 on all six ports at one edge. The rate counts every record
+    // taken, counts included, from the first to the last.
+    task step_start_run(bit random_interleave, real floor, string name);
+      int step_edge[STEP_START_STEPS];
+      int last_edge;
+      int records;
+      int step_records;
+      int cycles;
+      int step_min;
+      int step_max;
+      int together;
+      real rate;
+      real rate_later;
+
+      step_start_random = random_interleave;
+      interleave_seed = 1;
+      step_start_next = 0;
+      step_start_on = 1'b1;
+      while (step_start_next < STEP_START_STEPS)
+        @(negedge core_clk);
+      wait_links_empty();
+      step_start_on = 1'b0;
+      drain(6000);
+
+      // Edges of every take
+      last_edge = 0;
+      records = 0;
+      together = 0;
+      for (int step = 0; step < STEP_START_STEPS; step++) begin
+        bit same;
+        step_edge[step] = 1 << 30;
+        for (int tag = step_start_first_tag[step]; tag <= step_start_last_tag[step]; tag++) begin
+          if (!link_accept_edge.exists(tag)) begin
+            fail($sformatf("step start, %s: record %0d of step %0d never taken", name, tag, step));
+            return;
+          end
+          if (link_accept_edge[tag] < step_edge[step])
+            step_edge[step] = link_accept_edge[tag];
+          if (link_accept_edge[tag] > last_edge)
+            last_edge = link_accept_edge[tag];
+        end
+        records += step_start_last_tag[step] - step_start_first_tag[step] + 1;
+        same = 1'b1;
+        for (int p = 0; p < PORTS; p++)
+          if (link_accept_edge[step_start_port_tag[step][p]] != step_edge[step])
+            same = 1'b0;
+        if (same)
+          together++;
+      end
+      step_records = records / STEP_START_STEPS;
+
+      step_min = 1 << 30;
+      step_max = 0;
+      for (int step = 1; step < STEP_START_STEPS; step++) begin
+        int length;
+        length = step_edge[step] - step_edge[step - 1];
+        if (length < step_min)
+          step_min = length;
+        if (length > step_max)
+          step_max = length;
+      end
+      cycles = last_edge - step_edge[0] + 1;
+      rate = real'(records) / real'(cycles);
+      rate_later = real'(records - step_records) / real'(last_edge - step_edge[1] + 1);
+
+      $display("step start, %s: %0d steps of %0d records, %0d cycles, %0d to %0d cycles from one step start to the next",
+               name, STEP_START_STEPS, step_records, cycles, step_min, step_max);
+      $display("step start, %s: all six ports took their first record at one edge in %0d of %0d steps", name,
+               together, STEP_START_STEPS);
+      $display("step start, %s: %0.3f records per cycle from the second step on", name, rate_later);
+      $display("FIGURE records_per_cycle_step_start_%s %0.3f", name, rate);
+      if (rate < THROUGHPUT_GOAL)
+        $display("step start, %s: %0.3f records per cycle is below the %0.2f goal", name, rate, THROUGHPUT_GOAL);
+      if (rate < floor)
+        fail($sformatf("step start, %s: %0.3f records per cycle, below the floor of %0.2f", name, rate, floor));
+    endtask
+
+    task test_step_start();
+      setup();
+      auto_read = 1'b0;
+      step_start_run(1'b0, STEP_START_FLOOR_ROUND_ROBIN, "round_robin");
+      check_release_totals("step start, round robin", 0, 2 * PORTS * STEP_START_SUBBOXES - 1, STEP_START_STEPS / 2);
+      step_start_run(1'b1, STEP_START_FLOOR_RANDOM, "random");
+      check_release_totals("step start, random", 0, 2 * PORTS * STEP_START_SUBBOXES - 1, STEP_START_STEPS);
+      check_errors("step start");
     endtask
 
     // Bank 2's records of these regions go out on port 0 alone, and bank 2 takes them in this order.
@@ -1537,9 +1776,9 @@ module hiu_tb;
       int counts[$];
       int burst_tags[$];
       int asserted_at;
-      int fell_at;
       int held_id[2];
       int burst_rate;
+      int taken_before;
       logic [31:0] value;
       setup();
 
@@ -1556,28 +1795,23 @@ module hiu_tb;
       for (int i = 0; i < 12; i++)
         void'(ring_post(1'b0, i % BANKS, i, '0));
       @(negedge ring_clk);
+      arm_ring_close();
       ring_rst_n = 1'b0;
       asserted_at = cycle;
       $display("ring reset asserted at cycle %0d with %0d of 12 counts taken", cycle, accepted_counts);
       model.ring_reset();
 
-      fell_at = 0;
-      for (int i = 0; i < 16 && fell_at == 0; i++) begin
-        bit any_ready;
+      // A step of regions 12 to 17 behind the last counts. The ports take some of it before they
+      // close, and offer the rest all the time they are closed.
+      taken_before = accepted_total;
+      for (int p = 0; p < PORTS; p++)
+        send_step(12 + p, 40, p, 0);
+      while (ring_third_edge == 0)
         @(negedge core_clk);
-        any_ready = 1'b0;
-        for (int p = 0; p < PORTS; p++)
-          if (link_ready[p] === 1'b1)
-            any_ready = 1'b1;
-        if (!any_ready)
-          fell_at = cycle;
-      end
-      if (fell_at == 0)
-        fail("link ports still ready 16 cycles after the ring reset");
-      else
-        $display("link ready fell %0d core cycles after the ring reset", fell_at - asserted_at);
-      wait_cycles(2);
-      link_accept_forbidden = 1'b1;
+      wait_cycles(LINK_CLOSE_EDGES + 2);
+      $display("ring reset: link ready fell at core edge %0d after the third ring_clk edge that saw ring_rst_n low, %0d after the assertion",
+               ring_last_open - ring_third_edge, ring_last_open - asserted_at);
+      $display("ring reset: %0d records taken after the assertion", accepted_total - taken_before);
 
       // A read and a key-table read held at ring_in through the last cycles of reset
       repeat (6) @(negedge ring_clk);
@@ -1599,9 +1833,6 @@ module hiu_tb;
       if (value !== 32'h0)
         fail($sformatf("bank 0 status %h after the ring reset, lookups should have stopped", value));
       wait_cycles(20);
-      for (int p = 0; p < PORTS; p++)
-        if (link_ready[p] === 1'b1)
-          fail($sformatf("link%0d ready with map_valid low", p));
 
       // Burst to bank 6 right behind the records that were waiting
       for (int p = 0; p < PORTS; p++) begin
@@ -1630,11 +1861,11 @@ module hiu_tb;
         end
       end
 
-      link_accept_forbidden = 1'b0;
+      ring_close_armed = 1'b0;
       enable_maps();
       drain(6000);
       for (int r = 0; r < 32; r++)
-        if ((r < 12 || r >= 20) && release_total[r] != 1)
+        if ((r < 18 || r >= 20) && release_total[r] != 1)
           fail($sformatf("region %0d released %0d times, expected once", r, release_total[r]));
       burst_rate = burst_rate_percent(burst_tags);
       $display("burst of %0d records to bank 6 after the ring reset: bank takes %0d.%02d records per cycle",
@@ -1642,7 +1873,65 @@ module hiu_tb;
       if (burst_rate < 95)
         fail("bank 6 burst after the ring reset ran below full rate");
       check_errors("ring reset");
+
+      // Both resets together, and the core released 8, 10 or 12 cycles later with the ring still
+      // in reset. They are asserted just after a ring_clk edge, so that the third ring_clk edge
+      // comes as late as it can and the ports can open before map_valid falls.
+      for (int i = 0; i < 3; i++) begin
+        int hold;
+        int first;
+        hold = 8 + 2 * i;
+        first = 36 + PORTS * i;
+        @(posedge ring_clk);
+        @(negedge core_clk);
+        arm_ring_close();
+        core_rst_n = 1'b0;
+        ring_rst_n = 1'b0;
+        asserted_at = cycle;
+        model.core_reset();
+        model.ring_reset();
+        clear_core_side();
+        wait_cycles(hold);
+
+        // A new step on every port, offered from the release on
+        for (int p = 0; p < PORTS; p++)
+          send_step(first + p, 40, p, 0);
+        taken_before = accepted_total;
+        core_rst_n = 1'b1;
+        core_release_cycle = cycle;
+        while (ring_third_edge == 0)
+          @(negedge core_clk);
+        wait_cycles(LINK_CLOSE_EDGES + 2);
+        if (ring_first_open < 0)
+          $display("both resets, core released after %0d cycles: link ports stayed closed, third ring_clk edge %0d core edges after the assertion",
+                   hold, ring_third_edge - asserted_at);
+        else
+          $display("both resets, core released after %0d cycles: link ports ready from core edge %0d after the release to core edge %0d after the third ring_clk edge, %0d records taken",
+                   hold, ring_first_open - 1 - core_release_cycle, ring_last_open - ring_third_edge,
+                   accepted_total - taken_before);
+
+        // Ring out of reset and maps valid again
+        repeat (8) @(negedge ring_clk);
+        ring_rst_n = 1'b1;
+        wait_cycles(40);
+        ring_close_armed = 1'b0;
+        core_release_cycle = -1;
+        enable_maps();
+        drain(6000);
+        check_release_totals($sformatf("both resets, core released after %0d cycles", hold), first, first + PORTS - 1, 1);
+        check_errors($sformatf("both resets, core released after %0d cycles", hold));
+      end
     endtask
+
+    // Link port checks against the ring reset about to be asserted
+    function void arm_ring_close();
+      ring_third_edge = 0;
+      ring_first_open = -1;
+      ring_last_open = -1;
+      ring_close_failed = 1'b0;
+      core_release_cycle = -1;
+      ring_close_armed = 1'b1;
+    endfunction
 
     task test_errors();
       bit seen;
@@ -1818,6 +2107,8 @@ module hiu_tb;
     task test_collisions();
       int offsets[$];
       bit late[$];
+      int sweep_banks[$] = '{3, 1};
+      int count_offsets[$] = '{0, 2, 4, 6, 7, 8, 9, 10, 12, 14, 16};
       bit seen;
       int region;
       int base_edge;
@@ -1888,61 +2179,75 @@ module hiu_tb;
       end
       check_errors("count against the completing record");
 
-      // Free against a step k+1 record for bank 3
-      offsets.delete();
-      late.delete();
-      region = 50;
-      for (int d = -7; d <= 1; d++) begin
-        record_t early;
-        int previous;
-        auto_free = 1'b0;
-        send_step(region, 8, d & 3, 8);
-        drain();
-        previous = release_total[region];
-        early = region_record(region, 3);
-        base_edge = cycle + 12;
-        free_q.push_back('{region: region, earliest: base_edge, manual: 1'b0});
-        tag = send(4, early, base_edge + d, 1'b1);
-        wait_links_empty();
-        wait_cycles(20);
-        if (free_edge[region] != base_edge || link_accept_edge[tag] != base_edge + d)
-          fail($sformatf("free and record not taken at the planned edges (offset %0d)", d));
-        release_deferred[region] = 1'b1;
-        auto_free = 1'b1;
-        for (int seq = 0; seq < 8; seq++)
-          if (seq != 3)
-            void'(send(seq % PORTS, region_record(region, seq)));
-        void'(send(5, region_count(region, 8)));
-        wait_links_empty();
-        wait_release(region, previous, 60, seen);
-        offsets.push_back(d);
-        late.push_back(seen);
-        if (seen) begin
-          void'(model.position(early));
-          settle_release(region);
+      // Free against a step k+1 record, for bank 3 in a far column and bank 1 in a near one. An
+      // offset is the edge at which the link port takes the record less the edge at which the
+      // free is taken. A record that its bank counts at or before the free's edge is an
+      // over-count of step k, and one that it counts CLEAR_EDGES or more after it is the first
+      // of step k+1.
+      foreach (sweep_banks[k]) begin
+        int bank;
+        bank = sweep_banks[k];
+        offsets.delete();
+        late.delete();
+        region = 50;
+        for (int d = -counted_edges(bank) - 1; d <= CLEAR_EDGES - counted_edges(bank) + 1; d++) begin
+          record_t early;
+          int previous;
+          auto_free = 1'b0;
+          send_step(region, 8, d & 3, 8);
+          drain();
+          previous = release_total[region];
+          early = region_record(region, bank);
+          base_edge = cycle + 12;
+          free_q.push_back('{region: region, earliest: base_edge, manual: 1'b0});
+          tag = send(4, early, base_edge + d, 1'b1);
+          wait_links_empty();
+          wait_cycles(20);
+          if (free_edge[region] != base_edge || link_accept_edge[tag] != base_edge + d)
+            fail($sformatf("free and record not taken at the planned edges (offset %0d)", d));
+          release_deferred[region] = 1'b1;
+          auto_free = 1'b1;
+          for (int seq = 0; seq < 8; seq++)
+            if (seq != bank)
+              void'(send(seq % PORTS, region_record(region, seq)));
+          void'(send(5, region_count(region, 8)));
+          wait_links_empty();
+          wait_release(region, previous, 60, seen);
+          offsets.push_back(d);
+          late.push_back(seen);
+          if (seen) begin
+            void'(model.position(early));
+            settle_release(region);
+          end
+          else begin
+            model.bank_errors[bank][ERR_OVER_COUNT] = 1'b1;
+            void'(send(4, early));
+          end
+          release_deferred[region] = 1'b0;
+          if (!seen) begin
+            wait_release(region, previous, 100, seen);
+            if (!seen)
+              fail($sformatf("region %0d not released after the dropped record was sent again", region));
+          end
+          drain();
         end
-        else begin
-          model.bank_errors[3][ERR_OVER_COUNT] = 1'b1;
-          void'(send(4, early));
-        end
-        release_deferred[region] = 1'b0;
-        if (!seen) begin
-          wait_release(region, previous, 100, seen);
-          if (!seen)
-            fail($sformatf("region %0d not released after the dropped record was sent again", region));
-        end
-        drain();
+        check_sweep($sformatf("free against a step k+1 record for bank %0d", bank), offsets, late,
+                    -counted_edges(bank), CLEAR_EDGES - counted_edges(bank));
+        check_errors($sformatf("free against a step k+1 record for bank %0d", bank));
       end
-      check_sweep("free against a step k+1 record", offsets, late);
-      check_errors("free against a step k+1 record");
 
-      // Free against the next step's count: the top refuses a count until the region is idle
+      // Free against the next step's count, with the offset taken as for the record. The top
+      // takes a count only when the region is idle again, so a count taken up to 7 edges after
+      // the free is a duplicate and one taken 8 or more after it is counted. The error bits are
+      // read after every offset.
       offsets.delete();
       late.delete();
       region = 51;
-      for (int d = 0; d <= 16; d += 2) begin
+      foreach (count_offsets[i]) begin
         record_t counted;
         int previous;
+        int d;
+        d = count_offsets[i];
         auto_free = 1'b0;
         send_step(region, 8 + d, d % PORTS, 0);
         drain();
@@ -1978,8 +2283,9 @@ module hiu_tb;
             fail($sformatf("region %0d not released after its count was sent again", region));
         end
         drain();
+        check_errors($sformatf("free against the next count, offset %0d", d));
       end
-      check_sweep("free against the next count", offsets, late);
+      check_sweep("free against the next count", offsets, late, COUNT_IDLE_EDGES - 1, COUNT_IDLE_EDGES);
       if (!late[late.size() - 1])
         fail("a count 16 cycles after the free was refused");
       check_errors("free against the next count");
@@ -2447,6 +2753,10 @@ module hiu_tb;
       "workload": begin
         watchdog_cycles = 40000;
         tasks.test_workload();
+      end
+      "step_start": begin
+        watchdog_cycles = 30000;
+        tasks.test_step_start();
       end
       "latency": begin
         watchdog_cycles = 40000;
