@@ -26,9 +26,14 @@ First review
      - serious
      - Link buffers that release out of order, a per-cycle allocator, and a
        buffer depth sized by a cycle model. The workload interleaves sub-boxes,
-       restarts each step at sequence 0 and carries count records.
+       restarts each step at sequence 0 and carries count records. The fix
+       covers step starts on ports that run on from step to step, where only
+       the first step loses slots. When every step restarts on all six ports
+       at the same edge, the crossbar gives 5.652 (round robin) and 5.973
+       (random), a miss against 5.99.
      - Crossbar cycle model (``model/crossbar``); bench ``test=workload``,
-       goal ``bench_records_per_cycle`` at least 5.99.
+       goal ``bench_records_per_cycle`` at least 5.99 on the steady window;
+       bench ``test=step_start`` for the step start on all ports at once.
    * - 2
      - Next-step records overwrite slots still being read. With the counters
        cleared at the release, step k+1's first record lands in slot base+0
@@ -37,9 +42,11 @@ First review
      - Counters are cleared by the scheduler's free, not by the release. The
        input rule is 16 cycles after the free. A record before the free is an
        over-count, dropped and flagged.
-     - ``test=collisions`` (step k+1 record swept across the free, and a next
-       step exactly 16 cycles after the free); ``test=errors`` (record before
-       the free leaves the released slots unchanged and sets ``over_count``).
+     - ``test=collisions`` (step k+1 record swept across the free for a near
+       and a far bank, counted in step k+1 when taken at the edge after the
+       free or later, and a next step exactly 16 cycles after the free);
+       ``test=errors`` (record before the free leaves the released slots
+       unchanged and sets ``over_count``).
    * - 3
      - Coordinate shift sign. Source 22 is (+1, 0, 0), so x = 0.1 Lx in the
        sender's frame is 1.1 Lx here, but subtracting gives -0.9 Lx.
@@ -58,7 +65,9 @@ First review
        every bank within 6 cycles against the 16-cycle rule.
      - Murphi cycle model with the plan's stages (``model/murphi``);
        ``test=collisions`` with next-step counts of 3 and 0 (shares of 0 in
-       some banks) exactly 16 cycles after the free.
+       some banks) exactly 16 cycles after the free, and a next-step count
+       swept across the free: a duplicate when taken 7 cycles after it,
+       counted from 8.
    * - 5
      - The release carried no count. With N = 20 and then N = 17, bank 1 keeps
        a step-k atom in base+2 and the scheduler cannot tell which slots are
@@ -75,8 +84,10 @@ First review
      - serious
      - A ring reset clears only ``map_valid`` and the ring's messages. Map
        entries and box lengths have no reset.
-     - ``test=ring_reset`` in mid-traffic; four-state simulation with no
-       unknown control output after reset.
+     - ``test=ring_reset`` in mid-traffic, with every ``link{p}_ready`` low
+       within 4 core cycles of the third ``ring_clk`` edge that sees the
+       reset, also when a core reset ends inside the ring reset; four-state
+       simulation with no unknown control output after reset.
    * - 7
      - The count bus had no flow control, and a bank stalled by ``map_valid``
        lost one of two back-to-back counts, so the region hung.

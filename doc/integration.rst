@@ -37,8 +37,10 @@ low.
 
 Both resets are active low and may be asserted at any time, without a clock.
 Hold each one low for at least 8 cycles of its clock, with the clock running,
-so that the synchronized reset reaches every bank. The ready outputs fall as
-soon as a reset is asserted.
+so that the synchronized reset reaches every bank. The ready outputs of a
+domain fall as soon as its reset is asserted. The link ports, on ``core_clk``,
+close after a ring reset only once it has cleared ``map_valid``
+(:doc:`interface`, Resets).
 
 Bring-up
 --------
@@ -51,6 +53,10 @@ Bring-up
    status until lookups are active. The link ports open only when all nine
    are set.
 4. Start the link traffic.
+
+Until the ring reset has cleared ``map_valid``, the link ports can open while
+it still holds its power-up value, so the router must offer no record before
+step 4.
 
 To change a map later, clear the top's ``map_valid`` first, wait until its
 status shows lookups stopped and then at least 64 core cycles, clear the

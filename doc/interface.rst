@@ -29,7 +29,7 @@ A link record is 144 bits.
 bits      field     meaning
 ========= ========= ==========================================================
 143       kind      0 position, 1 count
-142:138   source    sender's offset, ``(dx+1)*9 + (dy+1)*3 + (dz+1)``; 13 is illegal
+142:138   source    sender's offset, ``(dx+1)*9 + (dy+1)*3 + (dz+1)``; 13 and 27 to 31 are illegal
 137:135   subbox    sub-box of the sending box
 134:128   seq       sequence number within the sub-box, from 0 in every step
 127:96    x         position, 32-bit two's complement fixed point
@@ -54,7 +54,8 @@ Top-level ports (``hiu_top``)
 -----------------------------
 
 All ports but the ring and scan ports are on ``core_clk``. A transfer takes
-place on a rising edge where valid and ready are both high.
+place on a rising edge where valid and ready are both high. A sender may
+withdraw or change an offered record until it is taken.
 
 ======================= ===== =========== ====================================
 port                    dir   width       meaning
@@ -135,7 +136,8 @@ records that they held.
 
 Read data for bank b leaves exactly 3 cycles after the request is accepted
 (request accepted at edge t, ``rd{b}_data_valid`` high after edge t+3), or 4
-cycles when a waiting write displaces the read. Read data keeps request order.
+cycles when a waiting write displaces the read or the read accepted one edge
+before it. Read data keeps request order.
 
 Bank ports (``hiu_bank``)
 -------------------------
@@ -213,8 +215,11 @@ the first rising edge at which its reset is seen low, and stays low until the
 domain has left reset. Each is a register ANDed with the domain's synchronizer
 output, which falls as soon as the reset input is asserted, and
 ``link{p}_ready`` also with a register that holds the AND of the nine
-synchronized ``map_valid`` bits. ``rel_valid``, ``rd{b}_data_valid`` and
-``ring_out_valid`` are low in reset.
+synchronized ``map_valid`` bits. ``rd{b}_req_ready`` and ``rel_free_ready``
+rise at the fifth rising edge of ``core_clk`` after ``core_rst_n`` is
+released. ``rel_valid``, ``rd{b}_data_valid`` and ``ring_out_valid`` fall as
+soon as their domain's reset is asserted, and stay low until it has left
+reset.
 
 ======================= ======================================================
 event                   outcome
@@ -229,10 +234,14 @@ core reset alone        Empties the link buffers, crossbar, ingress queues,
                         ``map_valid``. SRAM contents are kept.
 ring reset alone        Clears ``map_valid`` at every node and the ring's message
                         registers. Map entries, key tables and box lengths keep
-                        their values. The core sees ``map_valid`` fall within
-                        3 core cycles, and ``link{p}_ready`` falls within 4.
-                        Records already in the banks' queues wait there and
-                        finish once ``map_valid`` is set again.
+                        their values. ``map_valid`` falls at the third rising
+                        edge of ``ring_clk`` that sees ``ring_rst_n`` low.
+                        The core sees it fall within 3 core
+                        cycles of that edge, and ``link{p}_ready`` falls within
+                        4. Until then the ports stay open, and the records that
+                        they take are looked up with the unchanged map or wait
+                        for ``map_valid``. Records already in the banks' queues
+                        wait there and finish once ``map_valid`` is set again.
 ======================= ======================================================
 
 After a core reset in the middle of a step, the regions of that step cannot
@@ -262,6 +271,11 @@ question falls, stay there and are looked up with the map in force once
 clears the top's ``map_valid`` first, waits until the top's status shows
 lookups stopped and then at least 64 core cycles, and only then clears the
 banks' ``map_valid``.
+
+A region's key and slot range change only between its steps, after its free
+and before the next step's first record or count is sent. Box lengths may
+change with a step in flight, and each of its records is stored with the old
+or the new lengths.
 
 Position path in a bank
 -----------------------
@@ -343,9 +357,11 @@ A read of a slot whose record is still ahead of the write buffer returns the
 SRAM's earlier contents; the scheduler reads only released regions, whose
 records have all been written.
 
-``rd_req_ready`` can fall for one cycle when a displaced read holds the read
-pipeline, which is two cycles after that read was accepted. Outside reset it
-is low in no other cycle.
+``rd_req_ready`` falls for one cycle when a displaced read holds the read
+pipeline. For a displaced read accepted at edge t, whose data is valid after
+edge t+4, ``rd{b}_req_ready`` is low after edge t+1, so no request is taken at
+edge t+2. A read accepted at edge t+1, right behind it, also returns after 4
+cycles. Outside reset ``rd_req_ready`` is low in no other cycle.
 
 Under a continuous read stream to one SRAM, a write loaded into its buffer at
 cycle t is written at cycle t+3, and the buffer takes the next record in that
@@ -371,19 +387,23 @@ A region is idle, released or clearing in the top's release unit.
 The order in which complete regions are offered is free, and no region waits
 longer than REGIONS offers.
 
-A free of a region that is not released (idle, clearing, or offered and not yet
-taken) sets ``free_unexpected`` and changes nothing. ``rel_free_ready`` is 1
-except in reset.
+A free of a region that is not released (idle, clearing, offered and not yet
+taken, or a number of REGIONS or more) sets ``free_unexpected`` and changes
+nothing. ``rel_free_ready`` is 1 except in reset.
 
 A free accepted at the same edge as the ``rel_ready`` that takes the region is
 valid.
 
 Input rule: no record or count of step k+1 for a region reaches a link port
 earlier than 16 cycles after the rising edge at which that region's step-k free
-was accepted. A free clears every bank's counters within 6 cycles and returns
-the region to idle at the top within 7, and the rule relies on the second
-figure, because a count that reaches the count unit while its region is
-clearing is a duplicate.
+was accepted. A free clears every bank's counters within 6 cycles, so a
+next-step record that a link port takes at the edge after the free or later
+is counted in the next step. It returns the region to idle for the count unit
+within 9 cycles, so a next-step count that a link port takes 8 or more cycles
+after the free is counted, and one taken 7 cycles after it is a duplicate.
+The rule relies on the second figure, because a count that reaches the count
+unit while its region is clearing is a duplicate, and keeps 8 cycles of
+margin over it.
 
 When the rule is broken, the outcome depends on how far the region has got:
 
@@ -452,7 +472,8 @@ address        access   content
 0x81           RW       Ly
 0x82           RW       Lz
 0x90           RW       bit 0 ``map_valid``; cleared by a ring reset
-0x91           RO       bit 0 lookups active (the core's synchronized ``map_valid``, seen again in ``ring_clk``)
+0x91           RO       bit 0 lookups active (the core's synchronized ``map_valid``, seen again in ``ring_clk``);
+                        a core reset does not change it
 0x92           RO/W     sticky errors: bit 0 key_miss, 1 over_count, 2 slot_limit;
                         a write of any value clears all three
 ============== ======== =======================================================
@@ -467,7 +488,7 @@ address        access   content
 ============== ======== =======================================================
 0x00 + r       RW       key-table entry r: bit 31 valid, 28:21 key
 0x90           RW       bit 0 ``map_valid``; cleared by a ring reset
-0x91           RO       bit 0 lookups active
+0x91           RO       bit 0 lookups active; a core reset does not change it
 0x92           RO/W     sticky errors: bit 0 count_key_miss, 1 count_duplicate,
                         2 free_unexpected; a write of any value clears all three
 ============== ======== =======================================================

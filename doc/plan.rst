@@ -57,8 +57,8 @@ Link inputs
 Each port has a small buffer of records, so ``link{p}_ready`` is a register
 output. Position records leave the buffer out of order, because a port's
 records for different banks are independent; count records go to the count
-unit. Ready is low while either domain's reset is active or while the top's or
-any bank's synchronized ``map_valid`` is low.
+unit. Ready is low in core reset and while the top's or any bank's
+synchronized ``map_valid`` is low.
 
 Crossbar
 ~~~~~~~~
@@ -82,9 +82,11 @@ The crossbar was sized with a cycle model (``model/crossbar``) before its RTL.
 The model has the six link buffers, the allocator, the count unit's intake of
 one count per cycle, eight credits per bank with their return delay, and banks
 that take one record per cycle. Its workload puts four sub-boxes of 64 records
-on every port, restarts every step at sequence 0 on all ports at once and
-carries the count records in the stream. The goal is 5.99 records per cycle,
-which allows 0.17% of the slots to be lost.
+and their count records on every port, 260 records a step, each step starting
+at sequence 0. All six ports start the first step in the same cycle, and the
+steps then follow one another with no gap on every port. The rates below are
+over the steady window, from the second step on. The goal is 5.99 records per
+cycle, which allows 0.17% of the slots to be lost.
 
 ===== ========================== ======= =============== ===============
 depth allocator                  speedup round-robin mix  random mix
@@ -102,18 +104,30 @@ which bank b offers itself first to port ``(phase + b) mod 6`` and the phase
 steps every cycle. It has no pointers to update, so it fits in a cycle, and
 unlike iSLIP it does not lock the ports into step with each other. Depth 6
 misses the goal with the random interleave. Eight credits cover a credit loop
-of up to 8 cycles, and the loop is 4 cycles for columns 0 and 1 and 6 for
-columns 2 and 3. With eight randomly interleaved sub-boxes per port the chosen
+of up to 8 cycles, longer than the design's (`Latency`_). With eight randomly interleaved sub-boxes per port the chosen
 crossbar reaches only about 5.98, because the six ports' sequence numbers then
 climb together, so the throughput figure holds for up to four sub-boxes per
 port.
+
+The figure needs the ports to run on from step to step. When every step
+restarts at sequence 0 on all six ports at the same edge, with a port that
+finishes first waiting for the others, all six ports send to one bank four
+records at a time. The eight-deep buffers let the ports drift apart during a
+step, but every restart brings them back into step. The built crossbar then
+takes 275 to 277 cycles for a 260-record step with the round-robin
+interleave (5.652 records per cycle over 16 steps) and 260 to 263 with the
+random one (5.973), below the 5.99 goal (testbench run ``test=step_start``).
+In the model's traffic the ports keep the offset that the first step gives
+them, and only that step loses slots: over the whole 6,000-cycle run, first
+step included, the model gives 5.9918 with the round-robin interleave.
 
 Spine
 ~~~~~
 
 The write buses to columns 2 and 3, the done flags from columns 0 and 1, and
 the count and clear buses have one register stage in the spine where the
-floorplan needs it. Every stage is counted in the latency table.
+floorplan needs it, and the release unit's idle flags have one on their way to
+the count unit. Every stage is counted in the latency table.
 
 Count unit
 ~~~~~~~~~~
@@ -214,8 +228,12 @@ port to its release. ``rel_valid`` rises at edge 9 of the table, 8 cycles after
 the edge that accepted the last record, and the testbench's latency run
 measures 8 (``release_latency_cycles``). Read latency is 3 cycles, or 4 when
 a waiting write displaces the read, against a limit of 4. A free clears every
-bank's counters within 6 cycles (4 edges in the cycle model) and returns its
-region to idle at the top within 7, well inside the 16-cycle input rule.
+bank's counters within 6 cycles. It returns its region to idle for the count
+unit within 9: the region leaves clearing at the seventh edge after the free,
+the release unit registers its idle flag at the eighth and the spine register
+brings it to the count unit at the ninth. A next-step count that a link port
+takes 8 or more cycles after the free is therefore counted, and the 16-cycle
+input rule keeps 8 cycles of margin.
 
 The credit loop, from a grant to the credit's return to the crossbar, is 5
 cycles for columns 0 and 1 and 7 for columns 2 and 3, inside the eight credits
@@ -236,12 +254,15 @@ holds its share and the count is known, that ``rel_count`` is the step's N,
 that a region is released once a step, that no record lands in a region
 between its offer and its free, and that no release is lost.
 
-With the input rule kept, both pass. The cycle model shows that a free returns
-its region to idle at the top within 7 edges and clears the banks' counters
-within 4, and that 9 more stages could be added to the clear path before the
-16-cycle rule breaks. The tenth breaks it because a next-step count then finds
-its region still clearing and is dropped as a duplicate, so the rule rests on
-the top's idle state and not on the counters. When the sender breaks the rule,
+With the input rule kept, both pass. In the cycle model a free returns its
+region to idle within 7 edges and clears the banks' counters within 4, and 9
+more stages can be added to the clear path before the 16-cycle rule breaks.
+The tenth breaks it because a next-step count then finds its region still
+clearing and is dropped as a duplicate, so the rule rests on the top's idle
+state and not on the counters. The model has no register between the release
+unit and the count unit, where the RTL has two (the release unit's idle
+register and the spine register), so these are the model's figures. The
+RTL's are in `Latency`_. When the sender breaks the rule,
 the models found two outcomes that the first draft of the specification got
 wrong: a next-step record that reaches its bank before the bank has its whole
 step-k share is counted in step k, and a next-step count that overtakes the
@@ -291,8 +312,8 @@ transfer while the logic behind it is in reset.
 A core reset alone empties the queues, counters, done flags, stored counts and
 release state, and keeps the region maps. A ring reset alone clears
 ``map_valid`` and the ring's messages only. Map entries and box lengths have no
-reset, so a ring reset cannot change a map that the core is still using for the
-two or three core cycles before the synchronized ``map_valid`` falls. The core
+reset, so a ring reset cannot change a map that the core is still using
+before the synchronized ``map_valid`` falls. The core
 sees the map only through a two-flop synchronizer of ``map_valid``, and the
 register that captures a lookup is enabled by it, so the map crossing is a
 qualified one.

@@ -35,9 +35,9 @@ A0 and B0 all pass. C0's top did not run there: started by hand beside the
 last audits of the two other tops, it was stopped by the kernel for lack of
 memory after 13 minutes, and there was no time left to run it alone. C0's
 top has signed off with ``--record`` only (run 26,
-:doc:`../runs/r19_c0_signoff`). The clone keeps the five finished runs with
-their inputs' digests, so ``make signoff`` at a commit that changes none of
-those inputs runs only C0's top and C0's own checks.
+:doc:`../runs/r19_c0_signoff`). The clone's build folder did not outlast the
+machine, and the testbench has changed since, so release 1.1 needs a whole
+clean-clone ``make signoff`` again.
 
 Steppings
 ---------
@@ -60,7 +60,7 @@ Closed
 ------
 
 The specification and interface, the protocol and crossbar models, the RTL
-at REGIONS = 76, the self-checking testbench (locked), the constraints of
+at REGIONS = 76, the self-checking testbench, the constraints of
 both modes, synthesis, scan, clock trees, routing and GDS of both levels,
 the top's hold ECO, the B0 timing ECO stage and B0's sign-off
 configurations, the correlated extraction and timing stage
@@ -77,13 +77,27 @@ Open
   open under ``tool:`` rows while B0 is a copy of A0, and with them the B0
   top's ``levels`` check, which follows the B0 bank's verdict. B0 therefore
   has no ``--release`` run.
-- Release 1.1: C0's top, run with ``--release`` against its recorded
-  figures, and C0's own checks, in the clean-clone ``make signoff`` of
-  run 27, whose other five configurations have ended.
+- Release 1.1: one clean-clone ``make signoff`` of all three steppings
+  that ends, with C0's top run with ``--release`` against its recorded
+  figures and C0's own checks. Run 27 ended five of the six configurations.
 
 Known weaknesses
 ----------------
 
+- Throughput misses the 5.99 goal when every step restarts at sequence 0 on
+  all six ports at the same edge: 5.652 records per cycle with the
+  round-robin interleave and 5.973 with the random one, counted from the
+  first record to the last over 16 steps (``test=step_start``). All six
+  ports then send to one bank four records at a time. The goal is met where
+  the ports run on from step to step (6.000 on the steady window of
+  ``test=workload``).
+- The record sweep around a free checks the documented bound (a next-step
+  record taken at the edge after the free or later is counted in the next
+  step), not the design's own crossover, which lies earlier: 3 edges before
+  the free for a far column and 1 for a near one. A clear path up to that
+  much slower would still pass it.
+- ``test=step_start`` takes and frees each region at once and reads no
+  slot, so it does not compare stored data.
 - A top's sign-off run holds 12.5 GB in its own process for hours, and
   three at once do not fit in 48 GB (run 27): the Makefile's limit of two
   tops stands, so a clean-clone ``make signoff`` of all three steppings
