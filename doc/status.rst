@@ -49,7 +49,9 @@ A0's, copied by the ECO stage. The sign-off command then stops its
 goal on the cells touched lacks that check's figures. Version 1.6d of the
 command stops the same way, with A0's DEF or its ``.odb`` as the start.
 ``make b0-frozen`` stands in (B0's DEF, netlist and GDS equal A0's byte for
-byte). These four ``tool:`` rows are the only rows in ``signoff/pending``.
+byte). These four ``tool:`` rows are the only sign-off rows in
+``signoff/pending``, beside the project's own row for the step-start
+throughput (``step_start_throughput``, below).
 
 C0 (runs 25 and 26, :doc:`../runs/r18_c0`, :doc:`../runs/r19_c0_signoff`) keeps B0's tree, with its cells at B0's
 places and its nets on B0's wiring, and its ``[frozen]`` check against B0's

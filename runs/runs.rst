@@ -1,7 +1,8 @@
 Runs
 ====
 
-Every layout run that decided something, newest last. Slack is at the slow
+Every layout run that decided something, and the testbench runs that did,
+newest last. Slack is at the slow
 corner (SS, 0.63 V, 100 C) with the functional constraints, 5% derates and
 30 ps of setup uncertainty. Placed runs are timed on placement parasitics and
 ideal clocks, with hold not judged and the global placer's final overflow.
@@ -73,6 +74,7 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 27  5b6ef8f      top     76    release 1.1 (A0 PASS) +78.4     0         +10.8  0          0      record 18 of 18                :doc:`r20_release_1_1`
 27  5b6ef8f      bank    76    release 1.1 (C0 PASS) +48.6     0         +3.8   0          0      record 18 of 18                :doc:`r20_release_1_1`
 27  5b6ef8f      top     76    release 1.1 (C0)      --        --        --     --         --     not run: out of memory         :doc:`r20_release_1_1`
+28  9427763      top     76    testbench (RTL)       --        --        --     --         --     step start 5.652 / 5.973       :doc:`r21_bench_figures`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -98,3 +100,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r18_c0
    r19_c0_signoff
    r20_release_1_1
+   r21_bench_figures
