@@ -313,8 +313,8 @@ A core reset alone empties the queues, counters, done flags, stored counts and
 release state, and keeps the region maps. A ring reset alone clears
 ``map_valid`` and the ring's messages only. Map entries and box lengths have no
 reset, so a ring reset cannot change a map that the core is still using
-before the synchronized ``map_valid`` falls. The core
-sees the map only through a two-flop synchronizer of ``map_valid``, and the
+before the synchronized ``map_valid`` falls. The core sees the map only
+through a two-flop synchronizer of ``map_valid``, and the
 register that captures a lookup is enabled by it, so the map crossing is a
 qualified one.
 

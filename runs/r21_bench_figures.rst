@@ -127,12 +127,32 @@ simulation time, all runs    13.7 to 16.6 s       14.3 to 21.0 s
 The simulation time is the sign-off command's own total for all runs (nine
 before, ten after), which varies with the load beside it. The two top survivors are those that :doc:`../doc/status` lists.
 
+Gate level
+----------
+
+The layouts of A0 and C0 were rebuilt from an empty build folder at commit
+``1fd2bde`` (``make top-final``, ``make bank-views`` and ``make c0``), with
+the DEF MD5 sums of release 1.0 and run 26 (A0 top ``3b9346bf...``, bank
+``fc221e33...``; C0 top ``e100fd1d...``, bank ``b98dbe1e...``). The sign-off
+command's ``gatesim`` check alone then ran every run of the testbench on each
+level's synthesized and final netlists, from three random starts and from
+all ones::
+
+    hiu_top:     PASS  gatesim      20 of 20 items passed, 189 s
+    hiu_bank:    PASS  gatesim      18 of 18 items passed, 243 s
+    hiu_top_c0:  PASS  gatesim      20 of 20 items passed, 224 s
+    hiu_bank_c0: PASS  gatesim      18 of 18 items passed, 248 s
+
+Every top run on every netlist and start printed the RTL's figures: 5.652
+and 5.973 at the step start, crossovers -3, -1 and 8 around the free, and
+link ready low at core edge 3 after the ring reset's third ``ring_clk``
+edge. B0's netlists are A0's.
+
 What was not run
 ----------------
 
-- Gate-level simulation of the new runs: the sign-off command's
-  ``gatesim`` check needs the layouts' netlists, which were not built in
-  this session. It runs in the next whole sign-off run.
+- The rest of the sign-off runs on this testbench. Release 1.0's and run
+  26's sign-off runs used the testbench before this change.
 - The bank's configuration lists its own runs and does not run
   ``test=step_start``, which measures the top's crossbar.
 - ``test=step_start`` reads no slot, so it does not compare stored data.
