@@ -75,6 +75,7 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 27  5b6ef8f      bank    76    release 1.1 (C0 PASS) +48.6     0         +3.8   0          0      record 18 of 18                :doc:`r20_release_1_1`
 27  5b6ef8f      top     76    release 1.1 (C0)      --        --        --     --         --     not run: out of memory         :doc:`r20_release_1_1`
 28  9427763      top     76    testbench (RTL)       --        --        --     --         --     step start 5.652 / 5.973       :doc:`r21_bench_figures`
+29  b4a1650      top     76    RTL sweep, 200 runs   --        --        --     --         --     step start 5.60-5.65/5.94-5.98 :doc:`r22_step_start_sweep`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -101,3 +102,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r19_c0_signoff
    r20_release_1_1
    r21_bench_figures
+   r22_step_start_sweep
