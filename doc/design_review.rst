@@ -29,11 +29,13 @@ First review
        restarts each step at sequence 0 and carries count records. The fix
        covers step starts on ports that run on from step to step, where only
        the first step loses slots. When every step restarts on all six ports
-       at the same edge, the crossbar gives 5.652 (round robin) and 5.973
-       (random), a miss against 5.99.
+       at the same edge, the crossbar gives 5.60 to 5.65 (round robin) and
+       5.94 to 5.98 (random), depending on where the counts fall and on the
+       draw, a miss against 5.99 (run 29).
      - Crossbar cycle model (``model/crossbar``); bench ``test=workload``,
        goal ``bench_records_per_cycle`` at least 5.99 on the steady window;
-       bench ``test=step_start`` for the step start on all ports at once.
+       bench ``test=step_start`` for the step start on all ports at once;
+       run 29 for its spread over count places and draws.
    * - 2
      - Next-step records overwrite slots still being read. With the counters
        cleared at the release, step k+1's first record lands in slot base+0

@@ -114,9 +114,12 @@ restarts at sequence 0 on all six ports at the same edge, with a port that
 finishes first waiting for the others, all six ports send to one bank four
 records at a time. The eight-deep buffers let the ports drift apart during a
 step, but every restart brings them back into step. The built crossbar then
-takes 275 to 277 cycles for a 260-record step with the round-robin
-interleave (5.652 records per cycle over 16 steps) and 260 to 263 with the
-random one (5.973), below the 5.99 goal (testbench run ``test=step_start``).
+gives 5.60 to 5.65 records per cycle over 16 steps with the round-robin
+interleave and 5.94 to 5.98 with the random one, depending on where the
+counts fall in their sub-boxes and on the draw (273 to 283 and 260 to 270
+cycles a 260-record step), below the 5.99 goal (run 29, 100 draws of each
+kind). Testbench run ``test=step_start``, with the counts placed as in the
+model and one draw, gives 5.652 and 5.973.
 In the model's traffic the ports keep the offset that the first step gives
 them, and only that step loses slots: over the whole 6,000-cycle run, first
 step included, the model gives 5.9918 with the round-robin interleave.

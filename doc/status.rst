@@ -87,9 +87,11 @@ Known weaknesses
 ----------------
 
 - Throughput misses the 5.99 goal when every step restarts at sequence 0 on
-  all six ports at the same edge: 5.652 records per cycle with the
-  round-robin interleave and 5.973 with the random one, counted from the
-  first record to the last over 16 steps (``test=step_start``). All six
+  all six ports at the same edge: 5.60 to 5.65 records per cycle with the
+  round-robin interleave and 5.94 to 5.98 with the random one, counted from
+  the first record to the last over 16 steps, depending on where the counts
+  fall in their sub-boxes and on the draw (run 29, 100 draws of each kind;
+  ``test=step_start``'s own draw gives 5.652 and 5.973). All six
   ports then send to one bank four records at a time. The goal is met where
   the ports run on from step to step (6.000 on the steady window of
   ``test=workload``).
@@ -100,6 +102,10 @@ Known weaknesses
   much slower would still pass it.
 - ``test=step_start`` takes and frees each region at once and reads no
   slot, so it does not compare stored data.
+- ``test=step_start`` runs one fixed draw of the random interleave and
+  one count placement, and its floors (5.65 and 5.97) guard that draw alone.
+  Other draws lie below them (run 29), so a change that lowered only other
+  draws' figures would pass the run.
 - A top's sign-off run holds 12.5 GB in its own process for hours, and
   three at once do not fit in 48 GB (run 27): the Makefile's limit of two
   tops stands, so a clean-clone ``make signoff`` of all three steppings
