@@ -47,7 +47,8 @@ cell: at 1.000 ns both levels meet setup and hold, so B0's databases are
 A0's, copied by the ECO stage. The sign-off command then stops its
 ``frozen`` check with "frozen.start is the final layout itself", and the
 goal on the cells touched lacks that check's figures. Version 1.6d of the
-command stops the same way, with A0's DEF or its ``.odb`` as the start.
+command stops the same way, with A0's DEF or its ``.odb`` as the start
+(runs 27 and 30, :doc:`../runs/r23_b0_frozen_retry`).
 ``make b0-frozen`` stands in (B0's DEF, netlist and GDS equal A0's byte for
 byte). These four ``tool:`` rows are the only sign-off rows in
 ``signoff/pending``, beside the project's own row for the step-start

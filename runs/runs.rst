@@ -76,6 +76,7 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 27  5b6ef8f      top     76    release 1.1 (C0)      --        --        --     --         --     not run: out of memory         :doc:`r20_release_1_1`
 28  9427763      top     76    testbench (RTL)       --        --        --     --         --     step start 5.652 / 5.973       :doc:`r21_bench_figures`
 29  b4a1650      top     76    RTL sweep, 200 runs   --        --        --     --         --     step start 5.60-5.65/5.94-5.98 :doc:`r22_step_start_sweep`
+30  6ec5b1d      both    76    B0 frozen (OPEN)      --        --        --     --         --     tool: rows stay                :doc:`r23_b0_frozen_retry`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -103,3 +104,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r20_release_1_1
    r21_bench_figures
    r22_step_start_sweep
+   r23_b0_frozen_retry

@@ -63,7 +63,7 @@ of commit `b4a1650`
 - **Signed off:** A0 at 960 MHz, release 1.0 (commit `baa0678`).
 - **B0** stays SIGNOFF OPEN under four `tool:` rows: its layouts are A0's,
   and the sign-off command refuses a `frozen` start equal to the final
-  layout (retried with version 1.6d in run 27). `make b0-frozen` stands in.
+  layout (retried with version 1.6d in runs 27 and 30). `make b0-frozen` stands in.
 - **C0:** SIGNOFF PASS at both levels (run 26): the bank with
   `--release`, the top with `--record`, which wrote its figures to
   [runs/signoff.csv](runs/signoff.csv). Every C0 target is met, and flat
