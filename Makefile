@@ -44,7 +44,7 @@ ci-top-coverage:
 
 ci-synth: synth
 
-ci-own-checks: reset-sim scan-shift-bank scan-shift-broken
+ci-own-checks: reset-sim scan-shift-bank scan-shift-broken metal-gaps-broken
 
 ci-bank-layout: bank-place
 
@@ -116,11 +116,14 @@ final_vars = SCAN_STAGE=final_$(1) \
     SLVT_BANK_DEF=$(word 1,$(stepping_dirs_$(1)))/6_final.def SLVT_TOP_DEF=$(word 2,$(stepping_dirs_$(1)))/6_final.def \
     CHANNEL_TOP_DEF=$(word 2,$(stepping_dirs_$(1)))/6_final.def UTIL_BANK_DEF=$(word 1,$(stepping_dirs_$(1)))/6_final.def \
     FLAT_SIGNOFF_BANK=$(word 1,$(stepping_runs_$(1))) FLAT_SIGNOFF_TOP=$(word 2,$(stepping_runs_$(1))) \
-    FLAT_CORE_PERIOD=$(stepping_period_$(1)) FLAT_DIR=$(CHECK_DIR)/final_$(1)/flat_timing
-final_files = $(foreach dir,$(stepping_dirs_$(1)),$(dir)/6_final.v $(dir)/6_final.def $(dir)/hiu_bank.lef) $(stepping_chains_$(1))
+    FLAT_CORE_PERIOD=$(stepping_period_$(1)) FLAT_DIR=$(CHECK_DIR)/final_$(1)/flat_timing \
+    GAPS_BANK_GDS=$(word 1,$(stepping_dirs_$(1)))/6_final.gds GAPS_TOP_GDS=$(word 2,$(stepping_dirs_$(1)))/6_final.gds \
+    GAPS_DIR=$(CHECK_DIR)/final_$(1)/metal_gaps
+final_files = $(foreach dir,$(stepping_dirs_$(1)),$(dir)/6_final.v $(dir)/6_final.def $(dir)/6_final.gds $(dir)/hiu_bank.lef) \
+    $(stepping_chains_$(1))
 run_files = $(foreach run,$(stepping_runs_$(1)),$(run)/layout/final.v $(run)/parasitics/SS.spef)
 
-FINAL_CHECK_NAMES := scan-shift slvt-share channel-width utilization flat-timing
+FINAL_CHECK_NAMES := scan-shift slvt-share channel-width utilization flat-timing metal-gaps
 
 # $(call own_check,STEPPING,CHECK,PREREQUISITES)
 define own_check

@@ -296,6 +296,43 @@ utilization:
 	$(call util_run,$(UTIL_BANK_DEF))
 	$(call fail_on_cases,tests/cases/utilization_*.def,util_case_command)
 
+# Gaps at short edges
+# Every facing pair of M1, M2 or M3 edges over the whole layout of the bank
+# and of the top, each against the spacing that the two edges' lengths select
+# in the design rule manual (scripts/metal_gaps.drc). The flow's deck leaves
+# out gaps that touch an edge of 36 nm or less, and sign-off runs the deck on
+# a share of a large die's windows alone. The GDS files are not made here, so
+# that the check never starts a layout run, and a missing one fails the check.
+# Each case is a few rectangles, streamed to a GDS of their own.
+GAPS_DIR := $(CHECK_DIR)/metal_gaps
+GAPS_THREADS ?= 4
+GAPS_BANK_GDS ?= $(BANK_DIR)/6_final.gds
+GAPS_TOP_GDS ?= $(TOP_DIR)/6_final.gds
+
+# $(call gaps_run,GDS,NAME): passes on exit 0 with the PASS line
+define gaps_run
+	@mkdir -p $(GAPS_DIR)
+	@test -s $(1) || { echo "$(1) is missing or empty"; exit 1; }
+	@echo "$(2): gaps at short edges on M1 to M3, $(1)"
+	@klayout -b -r scripts/metal_gaps.drc -rd input=$(1) -rd report=$(GAPS_DIR)/$(2).lyrdb -rd threads=$(GAPS_THREADS) \
+	    > $(GAPS_DIR)/$(2).log 2>&1; status=$$?; \
+	grep -h "^metal_gaps: " $(GAPS_DIR)/$(2).log | grep -v " 0$$"; \
+	if [ $$status -ne 0 ] || ! grep -q "^metal_gaps: PASS" $(GAPS_DIR)/$(2).log; then tail -n 5 $(GAPS_DIR)/$(2).log; exit 1; fi
+endef
+
+gaps_case_command = $(PYTHON_EXE) scripts/shapes_gds.py $$case $(GAPS_DIR)/case.gds \
+    && klayout -b -r scripts/metal_gaps.drc -rd input=$(GAPS_DIR)/case.gds -rd report=$(GAPS_DIR)/case.lyrdb \
+    | tee $(GAPS_DIR)/case.log && grep -q "^metal_gaps: PASS" $(GAPS_DIR)/case.log
+
+.PHONY: metal-gaps metal-gaps-broken
+metal-gaps: metal-gaps-broken
+	$(call gaps_run,$(GAPS_BANK_GDS),hiu_bank)
+	$(call gaps_run,$(GAPS_TOP_GDS),hiu_top)
+
+metal-gaps-broken:
+	@mkdir -p $(GAPS_DIR)
+	$(call fail_on_cases,tests/cases/metal_gaps_*.txt,gaps_case_command)
+
 # Hold buffers
 # A routed level's hold buffers by path class, clock gate and the stage that
 # added them, read from the final layout and the stage databases before it.
