@@ -178,6 +178,7 @@ c0_top_wires := flow/c0/design_def.tcl flow/c0/clock_wires.py flow/c0/clock_wire
 c0_top_detail := flow/top/detail_route.tcl flow/top/open_corners.tcl
 c0_top_hold := flow/c0/hold_eco.tcl
 c0_top_fill := flow/top/fill.tcl flow/top/final.tcl flow/top/open_corners.tcl
+c0_top_gaps := flow/top/gap_eco.tcl flow/top/open_corners.tcl
 
 $(C0_TOP_DIR)/digest/%: FORCE
 	$(call c0_digest,$(C0_COMMON) $(C0_HOOKS) $(c0_top_$*),$(C0_TOP_TREE_MARGINS) $(C0_TOP_ROUTE_MARGINS) $(C0_TOP_HOLD_INPUTS))
@@ -219,7 +220,12 @@ $(C0_TOP_DIR)/5_4_hold_eco.odb: $(C0_TOP_DIR)/5_3_detail_route.odb $(C0_TOP_DIR)
 $(C0_TOP_DIR)/5_5_fill.odb: $(C0_TOP_DIR)/5_4_hold_eco.odb $(C0_TOP_DIR)/digest/fill
 	$(call c0_stage,top,flow/top/fill.tcl,INPUT_DB=$< $(c0_top_files))
 
-$(C0_TOP_DIR)/6_final.odb: $(C0_TOP_DIR)/5_5_fill.odb $(C0_TOP_DIR)/digest/fill
+# Signal wires kept 25 nm from the supply landings' and the banks' short
+# edges, as in A0's top
+$(C0_TOP_DIR)/5_6_gap_eco.odb: $(C0_TOP_DIR)/5_5_fill.odb $(C0_BANK_DIR)/hiu_bank_shapes.lef $(C0_TOP_DIR)/digest/gaps
+	$(call c0_stage,top,flow/top/gap_eco.tcl,INPUT_DB=$< $(c0_top_files) BANK_SHAPES_LEF=$(C0_BANK_DIR)/hiu_bank_shapes.lef)
+
+$(C0_TOP_DIR)/6_final.odb: $(C0_TOP_DIR)/5_6_gap_eco.odb $(C0_TOP_DIR)/digest/fill
 	$(call c0_stage,top,flow/top/final.tcl,INPUT_DB=$< $(c0_top_files) OUTPUT_DEF=$(C0_TOP_DIR)/6_final.def \
 	    OUTPUT_NETLIST=$(C0_TOP_DIR)/6_final.v OUTPUT_SPEF=$(C0_TOP_DIR)/6_final.spef)
 

@@ -110,7 +110,7 @@ top_corners = LIB_FILES="$(TOP_LIB_FILES)" FAST_LIB_FILES="$(TOP_FAST_LIB_FILES)
 $(TOP_DIR)/digest/bank_fast: $(BANK_DIR)/hiu_bank_fast.lib FORCE
 	$(write_digest)
 
-$(addprefix $(TOP_DIR)/digest/,clock_tree global_route detail_route fill final): flow/top/open_corners.tcl
+$(addprefix $(TOP_DIR)/digest/,clock_tree global_route detail_route fill gap_eco final): flow/top/open_corners.tcl
 $(TOP_DIR)/digest/hold_eco: $(PNR_REPAIR_HOOK)
 
 # Bump pads on the M9 mesh
@@ -151,8 +151,13 @@ top-hold-eco: $(TOP_DIR)/5_3_hold_eco.odb
 $(TOP_DIR)/5_4_fill.odb: $(TOP_DIR)/5_3_hold_eco.odb $(TOP_DIR)/digest/fill
 	$(call run_stage,top,fill,INPUT_DB=$< $(top_corners))
 
+# Signal wires kept 25 nm from the supply landings' and the banks' short
+# edges (flow/top/gap_eco.tcl)
+$(TOP_DIR)/5_5_gap_eco.odb: $(TOP_DIR)/5_4_fill.odb $(BANK_DIR)/hiu_bank_shapes.lef $(TOP_DIR)/digest/gap_eco
+	$(call run_stage,top,gap_eco,INPUT_DB=$< $(top_corners) BANK_SHAPES_LEF=$(BANK_DIR)/hiu_bank_shapes.lef)
+
 # Final database, DEF, netlist and parasitics
-$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_4_fill.odb $(TOP_DIR)/digest/final
+$(TOP_DIR)/6_final.odb: $(TOP_DIR)/5_5_gap_eco.odb $(TOP_DIR)/digest/final
 	$(call run_stage,top,final,INPUT_DB=$< $(top_corners) OUTPUT_DEF=$(TOP_DIR)/6_final.def \
 	    OUTPUT_NETLIST=$(TOP_DIR)/6_final.v OUTPUT_SPEF=$(TOP_DIR)/6_final.spef)
 
