@@ -77,6 +77,10 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 28  9427763      top     76    testbench (RTL)       --        --        --     --         --     step start 5.652 / 5.973       :doc:`r21_bench_figures`
 29  b4a1650      top     76    RTL sweep, 200 runs   --        --        --     --         --     step start 5.60-5.65/5.94-5.98 :doc:`r22_step_start_sweep`
 30  6ec5b1d      both    76    B0 frozen (OPEN)      --        --        --     --         --     tool: rows stay                :doc:`r23_b0_frozen_retry`
+31  2505fff      bank    76    A0 release (PASS)     +97.9     0         +5.7   0          0      unchanged layout               :doc:`r24_metal_gaps`
+31  2505fff      bank    76    C0 release (PASS)     +48.6     0         +3.8   0          0      unchanged layout               :doc:`r24_metal_gaps`
+31  38bcb0a      top     76    A0 gap repair, final  +67.5     0         +11.1  --         0      gaps 0 (4,727 before)          :doc:`r24_metal_gaps`
+31  38bcb0a      top     76    C0 gap repair, final  +43.9     0         +4.5   --         0      gaps 0 (5,046 before)          :doc:`r24_metal_gaps`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -105,3 +109,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r21_bench_figures
    r22_step_start_sweep
    r23_b0_frozen_retry
+   r24_metal_gaps
