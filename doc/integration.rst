@@ -171,12 +171,25 @@ writes from that commit's build (run 23, the release's ``make signoff`` from
 a clean clone), whose A0 layouts equal run 21's: the top's final DEF has
 the same MD5 (``3b9346bf...``).
 
+Release 1.0's top GDS breaks the design rule manual's M3.S.2 at 4,727
+places (run 31, :doc:`../runs/r24_metal_gaps`), and C0's top of run 26 at
+5,046: the top's M3 wires lie 18 to 24 nm from the 34 nm high M3 landings
+of its supply vias, and in C0 one lies 9 nm from a bank's rail via outside
+the bank's outline. From commit ``38bcb0a`` on, both tops have a gap repair stage after
+fill, which routes those nets again and leaves no such gap, and
+``make handoff`` writes the views of the repaired tops. Their netlists and
+cells are unchanged; their routes, parasitics and timing views differ. The
+banks are unchanged. Release 1.0's top views are not to be taken into the
+chip.
+
 A0 is run 21's layout, the build at commit ``2ad296d`` in which the top
-had its hold ECO, with the core clock at 1,041.6 ps (960 MHz). B0 is the
-timing ECO round of ``flow/b0.mk`` on those databases, with the core clock
-at 1,000 ps. At that period both levels met timing without a change (bank
+had its hold ECO, with the top's gap repair after fill since commit
+``38bcb0a``, and the core clock at 1,041.6 ps (960 MHz). B0 is the timing
+ECO round of ``flow/b0.mk`` on those databases, with the core clock at
+1,000 ps. At that period both levels met timing without a change (bank
 setup +55.1 ps at SS and hold +4.1 ps at FF, top +49.4 ps and +11.1 ps, in
-the round's own report), so the round touched no cell. B0's DEF and
+the round's own report; on the repaired top +49.2 ps and +11.1 ps, run 31),
+so the round touched no cell. B0's DEF and
 netlists are therefore A0's byte for byte, which ``make b0-frozen`` checks.
 
 ====================================================================== ========================================================== ===================

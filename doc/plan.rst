@@ -466,6 +466,30 @@ bank's centre line. The drop analysis feeds a bank's current into its M6 pins
 along that line, and at a 10.8 um pitch the way along the 0.288 um pins to
 the nearest strap held half the grid's loss (run 18).
 
+Spacing at short edges
+----------------------
+
+The design rule manual sets the spacing of two facing M1, M2 or M3 edges by
+their lengths (section 3.12): 18 nm where both are over 36 nm, 25 nm where
+one is 36 nm or less (M*.S.2), 27 and 31 nm where both are short. The
+router knows these rules only through the technology LEF, whose end-of-line
+rule takes an edge as a line end below 25 nm, and the top routes to a bank
+abstract whose obstructions stop at the outline. Two kinds of metal beside
+the top's wires therefore need more room than the router keeps:
+
+- the M3 landings of the top's supply via stacks, which are 34 nm high, so
+  that their ends are short edges;
+- the banks' rails along their north and south edges and the via stacks on
+  them, which reach 9 to 17 nm beyond the outline on M1 to M4 (23 nm on M5).
+
+A gap-repair stage after fill lays an obstruction over each of these shapes,
+7 nm wider on M1 to M3, routes again the signal nets within reach of them,
+and removes the obstructions; no cell moves. The project's gap check
+measures every facing M1 to M3 edge pair of each final layout, bank and top,
+against the rule that the edges' lengths select, since the flow's deck
+leaves out gaps at short edges and sign-off runs it on a share of a large
+die's windows (``make metal-gaps``, :doc:`../runs/r24_metal_gaps`).
+
 RTL freeze
 ----------
 
@@ -550,7 +574,9 @@ global route    the top's setup repair at its margin, no hold repair
 clock wires     the design read again from DEF with B0's clock net wiring
 detailed route  as A0, round the clock wires
 hold repair     hold on the extracted routed level, routing the changed nets
-fill, final     as A0
+fill            as A0
+gap repair      as A0: the nets beside short edges routed again
+final           as A0
 =============== ============================================================
 
 The chains keep their scan ports, one clock a chain and their number (four

@@ -24,6 +24,18 @@ run, took B0's (OPEN). Commit ``baa0678`` names it, and the same
 whole pass took about three hours on a 15-core, 48 GB machine, with the two
 tops side by side in 137 and 139 minutes (37.1 GB in use at most).
 
+Release 1.0's top layout breaks the design rule manual's M3.S.2 (25 nm
+from an M3 edge of 36 nm or less) at 4,727 places, 18 to 24 nm apart, and
+B0's, which is the same layout, does too; C0's top of run 26 breaks it at
+5,046, the smallest gap 9 nm at a bank edge, where V2.S.2 fails too. Neither
+the flow's deck, which leaves out gaps at short edges, nor sign-off, which
+runs it on a share of the die's windows, reported them. The gap check
+(``make metal-gaps``) finds them, and the tops built from commit
+``38bcb0a`` on have a gap repair stage and none (run 31,
+:doc:`../runs/r24_metal_gaps`). Both banks have none and are unchanged.
+Release 1.0's top views are therefore not to be taken into the chip; the
+repaired A0 top has no release run yet.
+
 Release 1.1, which adds C0, is not made yet. ``make signoff`` covers all
 three steppings with at most two tops at once. Its clean-clone run at
 commit ``5b6ef8f`` (run 27, :doc:`../runs/r20_release_1_1`) rebuilt every
@@ -71,10 +83,17 @@ configurations, the correlated extraction and timing stage
 parasitics, the hold-buffer report of both levels, the hand-off views of
 all three steppings (``make handoff``), ``make signoff`` with kept results,
 the project's own checks, release 1.0, C0's layouts with all their targets, and C0's bank and top
-(SIGNOFF PASS, run 26; flat timing met in both modes).
+(SIGNOFF PASS, run 26; flat timing met in both modes). The gap check at
+short edges on every final layout, and the tops' gap repair stage, after
+which all six final layouts have no such gap (run 31).
 
 Open
 ----
+
+- The repaired tops' sign-off: A0's and C0's top runs with ``--record`` on
+  the layouts of commit ``38bcb0a`` had not ended when this was written
+  (run 31), and B0's top has not run on them. The figures of both tops in
+  the README are of the layouts before the gap repair.
 
 - B0's ``frozen`` check and cells-touched goal at both levels, which stay
   open under ``tool:`` rows while B0 is a copy of A0, and with them the B0
@@ -107,6 +126,17 @@ Known weaknesses
   one count placement, and its floors (5.65 and 5.97) guard that draw alone.
   Other draws lie below them (run 29), so a change that lowered only other
   draws' figures would pass the run.
+- The gap check measures facing M1 to M3 edges only. Corner-to-corner gaps
+  (M*.S.6), via spacing such as V2.S.2, and every rule of M4 and above are
+  judged by sign-off's deck alone, on its share of the die's windows (429 of
+  10 um at the top). The deck run by hand over 1 um strips along the banks'
+  north and south edges of C0's repaired top marked no rule beyond the stock
+  list (run 31); the rest of the die outside sign-off's windows has had no
+  deck run.
+- The gap repair keeps the top's wires from two known kinds of shapes: the
+  top's M3 supply landings and the banks' metal beyond their outline. A gap
+  at a shape of another kind would be found by the gap check, not prevented
+  by the stage.
 - A top's sign-off run holds 12.5 GB in its own process for hours, and
   three at once do not fit in 48 GB (run 27): the Makefile's limit of two
   tops stands, so a clean-clone ``make signoff`` of all three steppings
@@ -119,8 +149,8 @@ Known weaknesses
 - C0's top keeps 1,430 hold buffers on its link inputs, which need them:
   the capturing registers sit behind their gates, 10 ps after the ungated
   ones, and the 5% derates on the clock add the rest.
-- C0's top meets hold at +2.95 ps at sign-off and +2.94 ps flat (FF),
-  under the 5 ps margin that its hold repair aims at. Traced in run 27 on
+- C0's top before the gap repair met hold at +2.95 ps at sign-off and
+  +2.94 ps flat (FF), under the 5 ps margin that its hold repair aims at. Traced in run 27 on
   the correlated stage (FF, both modes give the same end): the end is a
   scan link with no cell between the registers,
   ``u_crossbar.g_bank[1].bank_data[79]`` QN to
@@ -183,6 +213,8 @@ target                                                           what it does
 ``make signoff-NAME``                                            one configuration's whole run, kept in the same way
 ``make hold-buffer-report``                                      a level's hold buffers by class, gate and stage (``HOLD_LEVEL=bank``)
 ``make flat-timing-signoff``                                     flat timing on a sign-off run's own netlists and parasitics
+``make metal-gaps``                                              the gap check at short edges on M1 to M3 over a bank's and a top's whole GDS
+                                                                 (``GAPS_BANK_GDS``, ``GAPS_TOP_GDS``; A0's by default), and its bad inputs
 ``make bank-picture``, ``make top-routed-picture``,              the pictures in ``doc/images/``
 ``make c0-top-routed-picture``
 ``make model``                                                   the Murphi models (needs the Debian package ``rumur``)
