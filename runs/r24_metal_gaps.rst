@@ -143,8 +143,12 @@ The whole sign-off runs of the repaired A0 and C0 tops, with ``--record``
 each, side by side), started at 05:38. When this record was written their
 DRC checks had ended, with markers only in rules of the stock list (815,916
 in A0's windows and 821,287 in C0's, ``drc/violations.txt``), and their
-slow-corner timing audits were running; they had not ended by the end of
-the session's working time.
+slow-corner timing audits were running: the shift-mode audits ended at
+08:34 (C0) and 08:40 (A0), and the functional ones started at 08:40 and
+08:44, single-threaded, which took 44 to 57 minutes each in run 27. The
+runs had not ended when the work was handed in at 08:50, and the stop ended
+them, so ``runs/signoff.csv`` keeps the figures of the layouts before the
+repair.
 
 B0's top was not signed off again: its layout equals A0's (DEF MD5
 ``994125a2...`` for both), and a third top's run does not fit beside two.
