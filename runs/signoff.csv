@@ -49,6 +49,8 @@ hiu_bank_c0,timed_endpoints,33877
 hiu_bank_c0,wire_length_um,280284
 hiu_top,bench_read_latency_cycles,4
 hiu_top,bench_records_per_cycle,6
+hiu_top,bench_records_per_cycle_step_start_random,5.973
+hiu_top,bench_records_per_cycle_step_start_round_robin,5.652
 hiu_top,bench_release_latency_cycles,8
 hiu_top,cell_area_um2,12301.3
 hiu_top,core_area_um2,207387
