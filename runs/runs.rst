@@ -81,6 +81,9 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 31  2505fff      bank    76    C0 release (PASS)     +48.6     0         +3.8   0          0      unchanged layout               :doc:`r24_metal_gaps`
 31  38bcb0a      top     76    A0 gap repair, final  +67.5     0         +11.1  --         0      gaps 0 (4,727 before)          :doc:`r24_metal_gaps`
 31  38bcb0a      top     76    C0 gap repair, final  +43.9     0         +4.5   --         0      gaps 0 (5,046 before)          :doc:`r24_metal_gaps`
+32  58a03e3      top     76    C0 DRC seed 2 (PASS)  --        --        --     --         --     0 outside the stock list       :doc:`r25_top_signoff`
+32  58a03e3      top     76    A0 release (FAIL)     +78.4     0         +10.9  0          0      record: 2 bench rows missing   :doc:`r25_top_signoff`
+32  58a03e3      top     76    C0 sign-off           --        --        +2.7   --         0      not ended at hand-in           :doc:`r25_top_signoff`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -110,3 +113,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r22_step_start_sweep
    r23_b0_frozen_retry
    r24_metal_gaps
+   r25_top_signoff
