@@ -180,7 +180,10 @@ fill, which routes those nets again and leaves no such gap, and
 ``make handoff`` writes the views of the repaired tops. Their netlists and
 cells are unchanged; their routes, parasitics and timing views differ. The
 banks are unchanged. Release 1.0's top views are not to be taken into the
-chip.
+chip. No repaired top has SIGNOFF PASS yet: A0's failed only the record's
+check of two testbench figures that it did not hold (run 32,
+:doc:`../runs/r25_top_signoff`), and the views of a top are to be taken
+only from a release whose top has passed.
 
 A0 is run 21's layout, the build at commit ``2ad296d`` in which the top
 had its hold ECO, with the top's gap repair after fill since commit

@@ -33,8 +33,15 @@ runs it on a share of the die's windows, reported them. The gap check
 (``make metal-gaps``) finds them, and the tops built from commit
 ``38bcb0a`` on have a gap repair stage and none (run 31,
 :doc:`../runs/r24_metal_gaps`). Both banks have none and are unchanged.
-Release 1.0's top views are therefore not to be taken into the chip; the
-repaired A0 top has no release run yet.
+Release 1.0's top views are therefore not to be taken into the chip. On
+C0's repaired top, sign-off's design-rule check at seed 2, whose windows
+take in the place where it had marked M3.S.1 and V2.S.2 on the old layout,
+marks no rule outside its stock list there or anywhere (run 32,
+:doc:`../runs/r25_top_signoff`). The repaired A0 top's ``--release`` run
+passed 29 checks and failed ``record`` alone: the record held no row of
+A0's top for the two step-start figures that the testbench gives since run
+28. ``--record --only bench`` has written them; no release run has passed
+on the repaired top yet, so no top that the flow now builds is signed off.
 
 Release 1.1, which adds C0, is not made yet. ``make signoff`` covers all
 three steppings with at most two tops at once. Its clean-clone run at
@@ -90,10 +97,13 @@ which all six final layouts have no such gap (run 31).
 Open
 ----
 
-- The repaired tops' sign-off: A0's and C0's top runs with ``--record`` on
-  the layouts of commit ``38bcb0a`` had not ended when this was written
-  (run 31), and B0's top has not run on them. The figures of both tops in
-  the README are of the layouts before the gap repair.
+- The repaired tops' sign-off (run 32): A0's top has passed every check
+  but ``record``, whose missing rows are now written, and needs its
+  ``--release`` run again; C0's top's ``--record`` run had passed 19
+  checks and was in its last timing audits at hand-in, and C0's flat
+  timing waits for it; B0's top has not run (three tops do not fit in
+  memory at once). The README's B0 and C0 top figures are of the layouts
+  before the gap repair.
 
 - B0's ``frozen`` check and cells-touched goal at both levels, which stay
   open under ``tool:`` rows while B0 is a copy of A0, and with them the B0
@@ -131,14 +141,16 @@ Known weaknesses
   judged by sign-off's deck alone, on its share of the die's windows (429 of
   10 um at the top). The deck run by hand over 1 um strips along the banks'
   north and south edges of C0's repaired top marked no rule beyond the stock
-  list (run 31); the rest of the die outside sign-off's windows has had no
-  deck run.
+  list (run 31), and so did sign-off's check at seeds 1 and 2 on its 429
+  windows each (run 32); the rest of the die outside those windows has had
+  no deck run.
 - The gap repair keeps the top's wires from two known kinds of shapes: the
   top's M3 supply landings and the banks' metal beyond their outline. A gap
   at a shape of another kind would be found by the gap check, not prevented
   by the stage.
 - A top's sign-off run holds 12.5 GB in its own process for hours, and
-  three at once do not fit in 48 GB (run 27): the Makefile's limit of two
+  three at once do not fit in 48 GB (run 27), nor two beside a design-rule
+  check of a top and a bank's run (run 32): the Makefile's limit of two
   tops stands, so a clean-clone ``make signoff`` of all three steppings
   takes more than six hours on this machine when the tops' slow-corner audits
   run 44 to 57 minutes each, as in run 27.
@@ -150,7 +162,9 @@ Known weaknesses
   the capturing registers sit behind their gates, 10 ps after the ungated
   ones, and the 5% derates on the clock add the rest.
 - C0's top before the gap repair met hold at +2.95 ps at sign-off and
-  +2.94 ps flat (FF), under the 5 ps margin that its hold repair aims at. Traced in run 27 on
+  +2.94 ps flat (FF), under the 5 ps margin that its hold repair aims at;
+  the repaired top's sign-off timing reports read +2.7 ps (run 32, whose
+  verdict is not in). Traced in run 27 on
   the correlated stage (FF, both modes give the same end): the end is a
   scan link with no cell between the registers,
   ``u_crossbar.g_bank[1].bank_data[79]`` QN to
