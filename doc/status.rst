@@ -141,7 +141,7 @@ Known weaknesses
   judged by sign-off's deck alone, on its share of the die's windows (429 of
   10 um at the top). The deck run by hand over 1 um strips along the banks'
   north and south edges of C0's repaired top marked no rule beyond the stock
-  list (run 31), and so did sign-off's check at seeds 1 and 2 on its 429
+  list (run 31), and so did sign-off's check at its default seed and at seed 2, on 429
   windows each (run 32); the rest of the die outside those windows has had
   no deck run.
 - The gap repair keeps the top's wires from two known kinds of shapes: the
