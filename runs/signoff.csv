@@ -83,17 +83,19 @@ hiu_top_b0,timed_endpoints,73004
 hiu_top_b0,wire_length_um,1.17183e+06
 hiu_top_c0,bench_read_latency_cycles,4
 hiu_top_c0,bench_records_per_cycle,6
+hiu_top_c0,bench_records_per_cycle_step_start_random,5.973
+hiu_top_c0,bench_records_per_cycle_step_start_round_robin,5.652
 hiu_top_c0,bench_release_latency_cycles,8
-hiu_top_c0,cell_area_um2,10916.1
+hiu_top_c0,cell_area_um2,10914.4
 hiu_top_c0,core_area_um2,207387
 hiu_top_c0,die_area_um2,207409
 hiu_top_c0,excepted_endpoints,27332
 hiu_top_c0,exceptions,17
-hiu_top_c0,hold_slack_ns,0.002951
+hiu_top_c0,hold_slack_ns,0.002692
 hiu_top_c0,max_delays_ns,15
 hiu_top_c0,period_ns,1
-hiu_top_c0,power_mw,201.581
-hiu_top_c0,setup_slack_ns,0.062356
+hiu_top_c0,power_mw,201.584
+hiu_top_c0,setup_slack_ns,0.058916
 hiu_top_c0,synth_cells,45328
 hiu_top_c0,timed_endpoints,73004
-hiu_top_c0,wire_length_um,1.17823e+06
+hiu_top_c0,wire_length_um,1.17875e+06
