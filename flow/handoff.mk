@@ -140,3 +140,32 @@ handoff-c0: c0 handoff-b0
 	@$(MAKE) --no-print-directory handoff-stepping HANDOFF_STEPPING=c0 CORRELATE_BANK_DIR=$(C0_BANK_DIR) \
 	    CORRELATE_TOP_DIR=$(C0_TOP_DIR) CORRELATE_CORE_PERIOD=$(C0_CORE_PERIOD) CORRELATE_BANK_VIEWS=$(C0_BANK_DIR)/correlate \
 	    HANDOFF_REFERENCE_FROM=$(HANDOFF_DIR)/b0
+
+# Clock arrival at the reference registers of the top's hand-off SDC, timed
+# flat at SS and FF from the stepping's hand-off netlists and parasitics with
+# the project's functional constraints (flow/common/reference_arrivals.tcl).
+# The figures go to the stepping's folder as reference_arrivals.txt.
+.PHONY: handoff-reference-arrivals handoff-reference-arrivals-a0 handoff-reference-arrivals-b0 handoff-reference-arrivals-c0
+handoff-reference-arrivals: $(HANDOFF_OUT)/reference_arrivals.txt
+handoff-reference-arrivals-a0: handoff-a0
+	@$(MAKE) --no-print-directory handoff-reference-arrivals HANDOFF_STEPPING=a0
+handoff-reference-arrivals-b0: handoff-b0
+	@$(MAKE) --no-print-directory handoff-reference-arrivals HANDOFF_STEPPING=b0 CORRELATE_BANK_DIR=$(B0_BANK_DIR) \
+	    CORRELATE_TOP_DIR=$(B0_TOP_DIR) CORRELATE_CORE_PERIOD=$(B0_CORE_PERIOD) CORRELATE_BANK_VIEWS=$(B0_BANK_DIR)/correlate
+handoff-reference-arrivals-c0: handoff-c0
+	@$(MAKE) --no-print-directory handoff-reference-arrivals HANDOFF_STEPPING=c0 CORRELATE_BANK_DIR=$(C0_BANK_DIR) \
+	    CORRELATE_TOP_DIR=$(C0_TOP_DIR) CORRELATE_CORE_PERIOD=$(C0_CORE_PERIOD) CORRELATE_BANK_VIEWS=$(C0_BANK_DIR)/correlate \
+	    HANDOFF_REFERENCE_FROM=$(HANDOFF_DIR)/b0
+$(HANDOFF_OUT)/reference_arrivals.txt: $(HANDOFF_OUT)/hiu_top_func.sdc $(HANDOFF_OUT)/hiu_top.v $(HANDOFF_OUT)/hiu_bank.v \
+    $(HANDOFF_OUT)/hiu_top_SS.spef $(HANDOFF_OUT)/hiu_bank_SS.spef constraints/hiu_top_func.sdc flow/common/reference_arrivals.tcl
+	@mkdir -p $(HANDOFF_OUT)/logs
+	@echo "hiu_top: $(HANDOFF_STEPPING) reference arrivals"
+	@LEF_FILES="$(FLAT_LEF_FILES)" SLOW_LIB_FILES="$(strip $(call flat_lib_files,SS))" \
+	    FAST_LIB_FILES="$(strip $(call flat_lib_files,FF))" \
+	    TOP_NETLIST=$(HANDOFF_OUT)/hiu_top.v TOP_SPEF=$(HANDOFF_OUT)/hiu_top_SS.spef \
+	    BANK_NETLIST=$(HANDOFF_OUT)/hiu_bank.v BANK_SPEF=$(HANDOFF_OUT)/hiu_bank_SS.spef \
+	    HANDOFF_SDC=$(HANDOFF_OUT)/hiu_top_func.sdc CONSTRAINTS_SDC=constraints/hiu_top_func.sdc \
+	    CORE_PERIOD=$(HANDOFF_PERIOD) OUTPUT=$@ $(PNR_RUN) flow/common/reference_arrivals.tcl \
+	    > $(HANDOFF_OUT)/logs/reference_arrivals.log 2>&1 \
+	    || { tail -n 20 $(HANDOFF_OUT)/logs/reference_arrivals.log; rm -f $@; exit 1; }
+	@cat $@
