@@ -83,75 +83,82 @@ edge that enters ``core_clk`` at 0 ps reaches the reference register about
 and leaves the link inputs 70 ps less than their 45% budget, and one clocked
 at 500 ps takes 70 ps from their hold margin.
 
-The arrivals below come from run 21, timed flat on the sign-off run's own
-netlists and extraction. Each figure is the middle of a register's early
-and late arrival, and the 5% derates move either edge by about 5% of it (at
-SS the flat reference register's core clock arrives at 525 ps early and
-597 ps late).
+The arrivals below come from run 33, the flat timing check
+(``make own-a0-flat-timing``) on the sign-off run's own netlists and
+extraction of A0's repaired top. Each figure is the middle of a register's
+early and late arrival, and the 5% derates move either edge by about 5% of
+it (at SS the flat reference register's core clock arrives at 525 ps early
+and 597 ps late).
 
 ========== ====== ================= ================== ================= ===========
 clock      corner top's registers   one bank (u_bank0) whole block       reference
 ========== ====== ================= ================== ================= ===========
-core_clk   SS     551 to 589 ps     548 to 575 ps      529 to 589 ps     570 ps
-core_clk   FF     330 to 366 ps     338 to 356 ps      320 to 366 ps     347 ps
-ring_clk   SS     518 to 555 ps     537 to 552 ps      513 to 555 ps     524 ps
-ring_clk   FF     314 to 342 ps     333 to 341 ps      313 to 342 ps     317 ps
+core_clk   SS     551.2 to 590.7 ps 547.7 to 574.6 ps  528.5 to 590.7 ps 570.6 ps
+core_clk   FF     329.6 to 366.1 ps 338.2 to 356.0 ps  320.4 to 366.1 ps 347.3 ps
+ring_clk   SS     517.4 to 554.6 ps 536.6 to 551.8 ps  512.5 to 554.6 ps 523.6 ps
+ring_clk   FF     313.9 to 342.0 ps 332.4 to 341.0 ps  313.3 to 342.0 ps 316.6 ps
 ========== ====== ================= ================== ================= ===========
 
 The reference column is the mean over the top's own registers, which is how
-the sign-off run and the hand-off SDC files count it. The SDC files of both
-steppings name the same reference registers in both modes:
+the sign-off run and the hand-off SDC files count it. The SDC files of all
+three steppings name the same reference registers in both modes:
 
-========== ========== ============================================== ========== ==========
-level      clock      reference register                             SS         FF
-========== ========== ============================================== ========== ==========
-hiu_top    core_clk   ``g_link[2].u_link_input.occupied[0]``         570.4 ps   348.9 ps
-hiu_top    ring_clk   ``u_registers.g_entry[73].entry[8]``           524.1 ps   317.3 ps
-hiu_bank   core_clk   ``u_write.g_sram[3].data[18]``                 258.2 ps   148.8 ps
-hiu_bank   ring_clk   ``u_registers.g_entry[60].entry[0]``           198.7 ps   111.2 ps
-========== ========== ============================================== ========== ==========
+========== ========== ======================================================== ========== ==========
+level      clock      reference register                                       SS         FF
+========== ========== ======================================================== ========== ==========
+hiu_top    core_clk   ``g_link[5].u_link_input.g_entry[3].entry_record[81]``   570.6 ps   343.3 ps
+hiu_top    ring_clk   ``u_registers.g_entry[62].entry[6]``                     523.6 ps   315.8 ps
+hiu_bank   core_clk   ``u_write.g_sram[3].data[18]``                           258.2 ps   148.8 ps
+hiu_bank   ring_clk   ``u_registers.g_entry[60].entry[0]``                     198.7 ps   111.2 ps
+========== ========== ======================================================== ========== ==========
 
-We measured these arrivals on sign-off's own netlists and extraction of run
-21, in one OpenSTA session per corner, each figure the middle of the
-register's early and late arrival. The top's rows were timed flat, with the
-bank's netlist and SPEF read into every bank, and the bank's rows on the
-bank alone, from its own clock pin, which is how the bank's SDC counts them
-(OpenROAD gives the bank the same figures). Inside the block the bank's core
-clock register arrives at 542 to 565 ps at SS and 330 to 350 ps at FF,
-depending on the bank, and its ring clock register at 520 to 545 ps and 317
-to 336 ps. B0's sign-off runs extract the same parasitics (their SPEF files
-differ from run 21's only in the date line), and the same sessions on their
-files, with the core clock at 1,000 ps, give every register of both levels
-the same arrival to 0.001 ps, so the table holds for both steppings. The
+The top's rows come from ``make handoff-reference-arrivals-a0``
+(``flow/common/reference_arrivals.tcl``, run 33): the top timed flat at SS
+and FF from the hand-off netlists and SPEF files, with the bank's netlist
+and SPEF read into every bank and the project's functional constraints,
+each figure the middle of the register's early and late arrival. Its mean
+over the top's registers equals the flat check's above. The hand-off SPEF
+files equal the ``parasitics/SS.spef`` of run 33's sign-off runs apart
+from the date line. ``make handoff-reference-arrivals-b0`` gives B0's
+files the same figures, and C0's registers lie at 569.9 and 343.2 ps
+(``core_clk``) and 523.6 and 316.4 ps (``ring_clk``), 0.74 ps after C0's
+own mean at SS and 3.70 ps before it at FF for the core clock. The bank's
+rows were measured on run 21's files, on the bank alone, from its own
+clock pin, which is how the bank's SDC counts them; the bank's layout is
+the same since. Inside the block (run 21) the bank's core clock register
+arrives at 542 to 565 ps at SS and 330 to 350 ps at FF, depending on the
+bank, and its ring clock register at 520 to 545 ps and 317 to 336 ps. The
 registers are chosen with the SS libraries alone, so the top's core clock
-register lies on the top's mean at SS and 1.8 ps after it at FF. A flat
-chip-level run that sources the sign-off helpers instead of this SDC counts
-the banks' registers too and puts the core clock's mean 10 ps earlier at SS
-(560 ps) and 3.5 ps earlier at FF (344 ps).
+register lies on the top's mean at SS and 4.1 ps before it at FF, and its
+ring clock register 0.8 ps before it at FF. A flat chip-level run that
+sources the sign-off helpers instead of this SDC counts the banks'
+registers too and puts the core clock's mean 10 ps earlier at SS (560 ps)
+and 3.5 ps earlier at FF (344 ps).
 
 Within a port group the registers behind the ports spread around the
 reference. For an input port a register later than the reference gives the
 path more setup time and less hold margin, and for an output port it is the
-other way round:
+other way round (run 33, the flat check):
 
 =============== ========== =============== ===============
 port group      registers  offset at SS    offset at FF
 =============== ========== =============== ===============
-link inputs     7,350      +2 to +28 ps    -7 to +23 ps
-link ready      8          -1 to +14 ps    -3 to +13 ps
+link inputs     7,350      +2 to +30 ps    -7 to +23 ps
+link ready      8          -1 to +14 ps    -3 to +12 ps
 read requests   88         -10 to +13 ps   -6 to +14 ps
 read data       1,041      -16 to +13 ps   -10 to +14 ps
 release inputs  30         -9 to +1 ps     -11 to -3 ps
 release outputs 23         -9 to +1 ps     -11 to -3 ps
-ring inputs     736        -11 to +6 ps    -11 to +4 ps
-ring outputs    49         -13 to -5 ps    -6 to -4 ps
+ring inputs     736        -12 to +5 ps    -12 to +4 ps
+ring outputs    49         -13 to -5 ps    -6 to -5 ps
 =============== ========== =============== ===============
 
 These offsets are measured from the flat run's reference register, which
 lies about 10 ps before the top's mean at SS (see above). Every port group
 meets its budget in the flat run and in the sign-off run. The smallest
-margins are the setup of the read and release outputs at SS (62 and 81 ps
-flat) and the hold of the read and link inputs at FF (22 and 24 ps). Both
+margins, measured on run 21's layout before the gap repair and not again,
+are the setup of the read and release outputs at SS (62 and 81 ps flat)
+and the hold of the read and link inputs at FF (22 and 24 ps). Both
 shrink when the chip's tree clocks the registers outside earlier than the
 reference.
 
@@ -177,13 +184,18 @@ places (run 31, :doc:`../runs/r24_metal_gaps`), and C0's top of run 26 at
 of its supply vias, and in C0 one lies 9 nm from a bank's rail via outside
 the bank's outline. From commit ``38bcb0a`` on, both tops have a gap repair stage after
 fill, which routes those nets again and leaves no such gap, and
-``make handoff`` writes the views of the repaired tops. Their netlists and
-cells are unchanged; their routes, parasitics and timing views differ. The
-banks are unchanged. Release 1.0's top views are not to be taken into the
-chip. No repaired top has SIGNOFF PASS yet: A0's failed only the record's
-check of two testbench figures that it did not hold (run 32,
-:doc:`../runs/r25_top_signoff`), and the views of a top are to be taken
-only from a release whose top has passed.
+``make handoff`` writes the views of the repaired tops. A0's top keeps
+its netlist and cells; its routes, parasitics and timing views differ.
+C0's top ran its hold repair again on the new routes and holds 1,800 hold
+buffers where it held 1,817, so its netlist differs too. The banks are
+unchanged. The top views of release 1.0 (commit ``baa0678``) and of C0's
+run 26 (commit ``498a8a4``) are not to be taken into the chip. The
+repaired tops of A0 and C0 have SIGNOFF PASS, A0's with ``--release`` and
+C0's with ``--record``, and B0's bank is OPEN under its ``tool:`` rows while its top's run had not ended (run 33,
+:doc:`../runs/r26_repaired_tops_pass`, a build of commit ``8fd5fc6``).
+Those runs were made one configuration at a time and are not a release:
+the views for the chip are to be taken from release 1.1, whose clean-clone
+``make signoff`` of the repaired layouts is not made yet.
 
 A0 is run 21's layout, the build at commit ``2ad296d`` in which the top
 had its hold ECO, with the top's gap repair after fill since commit
@@ -213,6 +225,7 @@ file                                                                   content  
 ``hiu_bank_SS.spef``, ``hiu_bank_FF.spef``, ``hiu_bank_TT.spef``       the bank's parasitics, one extraction under three names
 ``hiu_bank_slow.lib``, ``hiu_bank_fast.lib``, ``hiu_bank_typical.lib`` the bank's timing views at SS, FF and TT                   clock pins
 ``hiu_bank_func.sdc``, ``hiu_bank_shift.sdc``                          the bank's constraints of each mode as timed on the layout reference registers
+``reference_arrivals.txt``                                             the top SDC's reference registers' flat arrival at SS, FF  written by ``make handoff-reference-arrivals-a0`` (``-b0``, ``-c0``)
 ====================================================================== ========================================================== ===================
 
 The SRAMs have no layout in the platform, so they are empty cells in both
@@ -221,8 +234,9 @@ GDS files.
 Both levels are extracted once, by OpenROAD with the cut layers' resistance
 (``flow/correlate.mk``), because the kit has one set of extraction rules and
 none per corner. That one file is written under each corner's name. Each
-level's SPEF equals the ``parasitics/SS.spef`` of run 21's sign-off run
-apart from its date line, so the views rest on the extraction that sign-off
+level's SPEF equals the ``parasitics/SS.spef`` of its sign-off run apart
+from its date line (the tops of A0 and C0 against run 33's, the banks
+against run 21's), so the views rest on the extraction that sign-off
 timed. The top's SPEF holds the top's nets only, and a flat run reads the
 bank's into every instance (``read_spef -path u_bank0`` and so on).
 
@@ -264,7 +278,8 @@ keep their ports, their clocks and their number, but the order of the
 flip-flops along them differs from B0's. C0's constraints name B0's
 reference registers rather than the registers nearest C0's own mean
 arrival, so the chip's port budgets stay B0's. ``make handoff-c0`` checks
-that each of them lies within 5 ps of C0's mean arrival at SS; on run 25's
-layouts they lie 0.28 and 0.33 ps from it in the bank and 1.26 and 0.04 ps
-in the top (``core_clk`` and ``ring_clk``), and B0's ``core_clk`` register
-of the top is clocked 1.1 ps earlier than in B0.
+that each of them lies within 5 ps of C0's mean arrival at SS; on the
+layouts of run 33 they lie 0.28 and 0.33 ps from it in the bank and 0.74
+and 0.04 ps in the top (``core_clk`` and ``ring_clk``), and B0's
+``core_clk`` register of the top is clocked 0.7 ps earlier at SS than in
+B0 (``make handoff-reference-arrivals-c0``).

@@ -26,37 +26,40 @@ tops side by side in 137 and 139 minutes (37.1 GB in use at most).
 
 Release 1.0's top layout breaks the design rule manual's M3.S.2 (25 nm
 from an M3 edge of 36 nm or less) at 4,727 places, 18 to 24 nm apart, and
-B0's, which is the same layout, does too; C0's top of run 26 breaks it at
-5,046, the smallest gap 9 nm at a bank edge, where V2.S.2 fails too. Neither
-the flow's deck, which leaves out gaps at short edges, nor sign-off, which
-runs it on a share of the die's windows, reported them. The gap check
-(``make metal-gaps``) finds them, and the tops built from commit
-``38bcb0a`` on have a gap repair stage and none (run 31,
+B0's, which is the same layout, does too; C0's top of run 26 (commit
+``498a8a4``) breaks it at 5,046, the smallest gap 9 nm at a bank edge,
+where V2.S.2 fails too. Neither the flow's deck, which leaves out gaps at
+short edges, nor sign-off, which runs it on a share of the die's windows,
+reported them. The gap check (``make metal-gaps``) finds them, and the tops
+built from commit ``38bcb0a`` on have a gap repair stage and none (run 31,
 :doc:`../runs/r24_metal_gaps`). Both banks have none and are unchanged.
-Release 1.0's top views are therefore not to be taken into the chip. On
-C0's repaired top, sign-off's design-rule check at seed 2, whose windows
-take in the place where it had marked M3.S.1 and V2.S.2 on the old layout,
-marks no rule outside its stock list there or anywhere (run 32,
-:doc:`../runs/r25_top_signoff`). The repaired A0 top's ``--release`` run
-passed 29 checks and failed ``record`` alone: the record held no row of
-A0's top for the two step-start figures that the testbench gives since run
-28. ``--record --only bench`` has written them; no release run has passed
-on the repaired top yet, so no top that the flow now builds is signed off.
+Release 1.0's top views and run 26's are therefore not to be taken into the
+chip. On C0's repaired top, sign-off's design-rule check at seed 2, whose
+windows take in the place where it had marked M3.S.1 and V2.S.2 on the old
+layout, marks no rule outside its stock list there or anywhere (run 32,
+:doc:`../runs/r25_top_signoff`).
+
+The repaired tops are signed off by run 33
+(:doc:`../runs/r26_repaired_tops_pass`), on one build of commit
+``8fd5fc6`` made from an empty build folder, whose layouts have the MD5
+sums of runs 31 and 32: A0's bank and top SIGNOFF PASS with ``--release``
+(record 18 of 18 and 20 of 20), C0's bank SIGNOFF PASS with ``--release``
+and its top with ``--record``, which wrote the top's figures to
+``runs/signoff.csv``. Flat timing on those runs' netlists and parasitics
+meets setup and hold in both modes (A0 +61.42 and +6.97 ps, C0 +38.41 and
++2.71 ps), and the own checks of all three steppings pass. B0's bank ended SIGNOFF OPEN under its ``tool:`` rows alone; B0's top run had not ended at hand-in.
+These were separate runs, one configuration at a time, not one
+clean-clone ``make signoff``, so no release holds the repaired tops yet.
 
 Release 1.1, which adds C0, is not made yet. ``make signoff`` covers all
 three steppings with at most two tops at once. Its clean-clone run at
-commit ``5b6ef8f`` (run 27, :doc:`../runs/r20_release_1_1`) rebuilt every
-layout with the same MD5 sums and gave five of the six configurations:
-A0's bank and top and C0's bank SIGNOFF PASS with ``--release`` (record
-18 of 18 each), B0's bank and top SIGNOFF OPEN under their ``tool:`` rows
-only, with every figure as in release 1.0 and run 26, and the own checks of
-A0 and B0 all pass. C0's top did not run there: started by hand beside the
-last audits of the two other tops, it was stopped by the kernel for lack of
-memory after 13 minutes, and there was no time left to run it alone. C0's
-top has signed off with ``--record`` only (run 26,
-:doc:`../runs/r19_c0_signoff`). The clone's build folder did not outlast the
-machine, and the testbench has changed since, so release 1.1 needs a whole
-clean-clone ``make signoff`` again.
+commit ``5b6ef8f`` (run 27, :doc:`../runs/r20_release_1_1`), on the
+layouts before the gap repair, gave five of the six configurations and
+not C0's top, which ran out of memory beside the two other tops. Release
+1.1 now needs one whole clean-clone ``make signoff`` of the repaired
+layouts, with C0's top run with ``--release`` against the figures that run
+33 recorded. On run 33's machine the banks' runs took 16 minutes and the
+tops' 132 and 135 minutes side by side.
 
 Steppings
 ---------
@@ -89,29 +92,25 @@ configurations, the correlated extraction and timing stage
 (``make correlate``), flat timing on the sign-off runs' own netlists and
 parasitics, the hold-buffer report of both levels, the hand-off views of
 all three steppings (``make handoff``), ``make signoff`` with kept results,
-the project's own checks, release 1.0, C0's layouts with all their targets, and C0's bank and top
-(SIGNOFF PASS, run 26; flat timing met in both modes). The gap check at
-short edges on every final layout, and the tops' gap repair stage, after
-which all six final layouts have no such gap (run 31).
+the project's own checks, release 1.0, C0's layouts with all their targets.
+The gap check at short edges on every final layout, and the tops' gap
+repair stage, after which all six final layouts have no such gap (runs 31
+and 33). The sign-off of the repaired layouts of A0 (bank and top SIGNOFF
+PASS with ``--release``) and of C0 (bank with ``--release``, top with
+``--record``), with flat timing met in both modes (run 33).
 
 Open
 ----
 
-- The repaired tops' sign-off (run 32): A0's top has passed every check
-  but ``record``, whose missing rows are now written, and needs its
-  ``--release`` run again; C0's top's ``--record`` run had passed 19
-  checks and was in its last timing audits at hand-in, and C0's flat
-  timing waits for it; B0's top has not run (three tops do not fit in
-  memory at once). The README's B0 and C0 top figures are of the layouts
-  before the gap repair.
-
 - B0's ``frozen`` check and cells-touched goal at both levels, which stay
   open under ``tool:`` rows while B0 is a copy of A0, and with them the B0
   top's ``levels`` check, which follows the B0 bank's verdict. B0 therefore
-  has no ``--release`` run.
+  has no ``--release`` run. B0's repaired top has no verdict: its run (run 33) had not ended at hand-in, and B0's flat timing waits for it.
 - Release 1.1: one clean-clone ``make signoff`` of all three steppings
-  that ends, with C0's top run with ``--release`` against its recorded
-  figures and C0's own checks. Run 27 ended five of the six configurations.
+  that ends, on the repaired layouts, with C0's top run with ``--release``
+  against the figures that run 33 recorded, and the own checks of all
+  three steppings. Run 27 ended five of the six configurations on the
+  layouts before the repair.
 
 Known weaknesses
 ----------------
@@ -141,8 +140,9 @@ Known weaknesses
   judged by sign-off's deck alone, on its share of the die's windows (429 of
   10 um at the top). The deck run by hand over 1 um strips along the banks'
   north and south edges of C0's repaired top marked no rule beyond the stock
-  list (run 31), and so did sign-off's check at its default seed and at seed 2, on 429
-  windows each (run 32); the rest of the die outside those windows has had
+  list (run 31), and so did sign-off's check at its default seed (runs 32
+  and 33, A0's and C0's tops) and at seed 2 (run 32, C0's top), on 429
+  windows each; the rest of the die outside those windows has had
   no deck run.
 - The gap repair keeps the top's wires from two known kinds of shapes: the
   top's M3 supply landings and the banks' metal beyond their outline. A gap
@@ -150,10 +150,14 @@ Known weaknesses
   by the stage.
 - A top's sign-off run holds 12.5 GB in its own process for hours, and
   three at once do not fit in 48 GB (run 27), nor two beside a design-rule
-  check of a top and a bank's run (run 32): the Makefile's limit of two
-  tops stands, so a clean-clone ``make signoff`` of all three steppings
-  takes more than six hours on this machine when the tops' slow-corner audits
-  run 44 to 57 minutes each, as in run 27.
+  check of a top and a bank's run (run 32); two side by side, with the own
+  checks running beside them for their first minutes, reached 45.4 GB
+  (run 33). The Makefile's limit of two tops stands, so the third top
+  waits for one of the first two: on run 33's machine a whole
+  ``make signoff`` of all three steppings takes about 20 minutes of
+  layout, 16 of bank runs, about 135 of two tops and then B0's top (over
+  140 minutes alone in run 33), some five hours or more; in run 27 the
+  tops' slow-corner audits alone ran 44 to 57 minutes each.
 - C0's chains, ordered by clock leaf, carry about twice the scan wire of
   A0's chains by location (bank 19.7 mm against 10.6 mm), because registers
   of different leaves overlap in place. The bank's power is therefore only
@@ -161,20 +165,23 @@ Known weaknesses
 - C0's top keeps 1,430 hold buffers on its link inputs, which need them:
   the capturing registers sit behind their gates, 10 ps after the ungated
   ones, and the 5% derates on the clock add the rest.
-- C0's top before the gap repair met hold at +2.95 ps at sign-off and
-  +2.94 ps flat (FF), under the 5 ps margin that its hold repair aims at;
-  the repaired top's sign-off timing reports read +2.7 ps (run 32, whose
-  verdict is not in). Traced in run 27 on
-  the correlated stage (FF, both modes give the same end): the end is a
-  scan link with no cell between the registers,
+- C0's repaired top meets hold at FF by +2.69 ps at sign-off and +2.71 ps
+  flat, in both modes (run 33; +2.95 and +2.94 ps before the gap repair,
+  run 26), under the 5 ps margin that its hold repair aims at. The worst
+  end of run 33 is a scan link,
+  ``g_link[5].u_link_input.g_entry[7].entry_record[15]`` QN to
+  ``g_link[0].u_link_input.g_entry[4].entry_record[49]`` SI; it has not
+  been traced on the correlated stage. The worst end before the repair was
+  traced in run 27 on the correlated stage (FF, both modes give the same
+  end): a scan link with no cell between the registers,
   ``u_crossbar.g_bank[1].bank_data[79]`` QN to
   ``u_crossbar.g_bank[2].bank_data[29]`` SI, whose launch and capture sit
   behind two different clock gates, the capture 50 ps later. The flow's
   timer reads that end at +5.56 ps, so the repair left it alone; sign-off's
   timing puts the capture clock 8.3 ps later and the data 5.7 ps later
-  than the flow's timer does, which takes 2.6 ps off. In all, 13 ends lie
+  than the flow's timer does, which takes 2.6 ps off. In all, 13 ends lay
   under +5 ps on the correlated stage (+2.95 to +4.98 ps), every one a scan
-  input (SI), and the flow's timer reads each above +5 ps. The repair's
+  input (SI), and the flow's timer read each above +5 ps. The repair's
   margin does not cover this gap between the two timers on scan links.
 - C0's bank holds hold at +3.8 ps at sign-off, under its 6 ps flow margin;
   the flow's final stage reads +6.1 ps.
@@ -221,6 +228,7 @@ target                                                           what it does
 ``make c0-hold-targets``                                         C0's hold buffers and routed cells against its targets
 ``make correlate``                                               extraction and timing of a level as sign-off does them, into ``LEVEL/correlate/``
 ``make handoff``, ``make handoff-a0``, ``-b0``, ``-c0``          the hand-off views of each stepping in ``build/handoff/`` (:doc:`integration`)
+``make handoff-reference-arrivals-a0``, ``-b0``, ``-c0``         the flat arrival at the top SDC's reference registers, into the hand-off folder
 ``make signoff``                                                 all steppings to GDS, each configuration's whole sign-off run (each bank
                                                                  before its top, at most two tops at once) and the own checks of each
                                                                  stepping; results are kept with the digests of their inputs

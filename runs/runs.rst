@@ -84,6 +84,12 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 32  58a03e3      top     76    C0 DRC seed 2 (PASS)  --        --        --     --         --     0 outside the stock list       :doc:`r25_top_signoff`
 32  58a03e3      top     76    A0 release (FAIL)     +78.4     0         +10.9  0          0      record: 2 bench rows missing   :doc:`r25_top_signoff`
 32  58a03e3      top     76    C0 sign-off           --        --        +2.7   --         0      not ended at hand-in           :doc:`r25_top_signoff`
+33  8fd5fc6      bank    76    A0 release (PASS)     +97.9     0         +5.7   0          0      record 18 of 18                :doc:`r26_repaired_tops_pass`
+33  8fd5fc6      top     76    A0 release (PASS)     +78.4     0         +10.9  0          0      record 20 of 20                :doc:`r26_repaired_tops_pass`
+33  8fd5fc6      bank    76    B0 sign-off (OPEN)    +60.6     0         +5.7   0          0      tool: rows stay                :doc:`r26_repaired_tops_pass`
+33  8fd5fc6      top     76    B0 sign-off           --        --        --     --         --     not ended at hand-in           :doc:`r26_repaired_tops_pass`
+33  8fd5fc6      bank    76    C0 release (PASS)     +48.6     0         +3.8   0          0      record 18 of 18                :doc:`r26_repaired_tops_pass`
+33  8fd5fc6      top     76    C0 sign-off (PASS)    +58.9     0         +2.69  0          0      10,914 um2, 201.58 mW          :doc:`r26_repaired_tops_pass`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
 
 .. toctree::
@@ -114,3 +120,4 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
    r23_b0_frozen_retry
    r24_metal_gaps
    r25_top_signoff
+   r26_repaired_tops_pass
