@@ -47,7 +47,9 @@ sums of runs 31 and 32: A0's bank and top SIGNOFF PASS with ``--release``
 and its top with ``--record``, which wrote the top's figures to
 ``runs/signoff.csv``. Flat timing on those runs' netlists and parasitics
 meets setup and hold in both modes (A0 +61.42 and +6.97 ps, C0 +38.41 and
-+2.71 ps), and the own checks of all three steppings pass. B0's bank ended SIGNOFF OPEN under its ``tool:`` rows alone; B0's top run had not ended at hand-in.
++2.71 ps), and the own checks of all three steppings pass but B0's flat
+timing, which needs B0's top run. B0's bank ended SIGNOFF OPEN under its
+``tool:`` rows alone; B0's top run had not ended at hand-in.
 These were separate runs, one configuration at a time, not one
 clean-clone ``make signoff``, so no release holds the repaired tops yet.
 

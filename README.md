@@ -68,7 +68,8 @@ top figures in [runs/signoff.csv](runs/signoff.csv) were written by run
   SIGNOFF PASS with `--release` (record 18 of 18 and 20 of 20), and C0 at
   1.0 GHz, its bank with `--release` and its repaired top with `--record`.
   Flat timing meets setup and hold in both modes for both steppings, and
-  the own checks of all three steppings pass. These are separate sign-off
+  the own checks of all three steppings pass (B0's flat timing excepted,
+  which waits for its top's run). These are separate sign-off
   runs on one build of commit `8fd5fc6`, not one clean-clone
   `make signoff`, so no release holds the repaired tops yet (below).
 - **Design rules:** the top layouts of release 1.0 (commit `baa0678`) and
