@@ -67,20 +67,22 @@ hiu_top,timed_endpoints,73004
 hiu_top,wire_length_um,1.17183e+06
 hiu_top_b0,bench_read_latency_cycles,4
 hiu_top_b0,bench_records_per_cycle,6
+hiu_top_b0,bench_records_per_cycle_step_start_random,5.973
+hiu_top_b0,bench_records_per_cycle_step_start_round_robin,5.652
 hiu_top_b0,bench_release_latency_cycles,8
 hiu_top_b0,cell_area_um2,12301.3
 hiu_top_b0,core_area_um2,207387
 hiu_top_b0,die_area_um2,207409
 hiu_top_b0,excepted_endpoints,27332
 hiu_top_b0,exceptions,17
-hiu_top_b0,hold_slack_ns,0.010761
+hiu_top_b0,hold_slack_ns,0.010895
 hiu_top_b0,max_delays_ns,15
 hiu_top_b0,period_ns,1
-hiu_top_b0,power_mw,202.323
-hiu_top_b0,setup_slack_ns,0.059644
+hiu_top_b0,power_mw,202.327
+hiu_top_b0,setup_slack_ns,0.05969
 hiu_top_b0,synth_cells,45328
 hiu_top_b0,timed_endpoints,73004
-hiu_top_b0,wire_length_um,1.17183e+06
+hiu_top_b0,wire_length_um,1.17242e+06
 hiu_top_c0,bench_read_latency_cycles,4
 hiu_top_c0,bench_records_per_cycle,6
 hiu_top_c0,bench_records_per_cycle_step_start_random,5.973
