@@ -191,7 +191,7 @@ buffers where it held 1,817, so its netlist differs too. The banks are
 unchanged. The top views of release 1.0 (commit ``baa0678``) and of C0's
 run 26 (commit ``498a8a4``) are not to be taken into the chip. The
 repaired tops of A0 and C0 have SIGNOFF PASS, A0's with ``--release`` and
-C0's with ``--record``, and B0's bank is OPEN under its ``tool:`` rows while its top's run had not ended (run 33,
+C0's with ``--record``, and B0's bank and top are OPEN under their ``tool:`` rows alone (run 33,
 :doc:`../runs/r26_repaired_tops_pass`, a build of commit ``8fd5fc6``).
 Those runs were made one configuration at a time and are not a release:
 the views for the chip are to be taken from release 1.1, whose clean-clone

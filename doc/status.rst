@@ -47,9 +47,9 @@ sums of runs 31 and 32: A0's bank and top SIGNOFF PASS with ``--release``
 and its top with ``--record``, which wrote the top's figures to
 ``runs/signoff.csv``. Flat timing on those runs' netlists and parasitics
 meets setup and hold in both modes (A0 +61.42 and +6.97 ps, C0 +38.41 and
-+2.71 ps), and the own checks of all three steppings pass but B0's flat
-timing, which needs B0's top run. B0's bank ended SIGNOFF OPEN under its
-``tool:`` rows alone; B0's top run had not ended at hand-in.
++2.71 ps; B0 +36.46 and +6.97 ps), and the own checks of all three
+steppings pass. B0's bank and top ended SIGNOFF OPEN under their ``tool:``
+rows alone (``frozen`` and ``goals``, and the top's ``levels``).
 These were separate runs, one configuration at a time, not one
 clean-clone ``make signoff``, so no release holds the repaired tops yet.
 
@@ -107,7 +107,7 @@ Open
 - B0's ``frozen`` check and cells-touched goal at both levels, which stay
   open under ``tool:`` rows while B0 is a copy of A0, and with them the B0
   top's ``levels`` check, which follows the B0 bank's verdict. B0 therefore
-  has no ``--release`` run. B0's repaired top has no verdict: its run (run 33) had not ended at hand-in, and B0's flat timing waits for it.
+  has no ``--release`` run.
 - Release 1.1: one clean-clone ``make signoff`` of all three steppings
   that ends, on the repaired layouts, with C0's top run with ``--release``
   against the figures that run 33 recorded, and the own checks of all
@@ -157,8 +157,8 @@ Known weaknesses
   (run 33). The Makefile's limit of two tops stands, so the third top
   waits for one of the first two: on run 33's machine a whole
   ``make signoff`` of all three steppings takes about 20 minutes of
-  layout, 16 of bank runs, about 135 of two tops and then B0's top (over
-  140 minutes alone in run 33), some five hours or more; in run 27 the
+  layout, 16 of bank runs, about 135 of two tops and then B0's top (154 minutes in
+  run 33, 29.8 GB at most), some five hours or more; in run 27 the
   tops' slow-corner audits alone ran 44 to 57 minutes each.
 - C0's chains, ordered by clock leaf, carry about twice the scan wire of
   A0's chains by location (bank 19.7 mm against 10.6 mm), because registers

@@ -151,7 +151,27 @@ B0's top
 B0's top (``scripts/signoff_step.sh hiu_top_b0 6``, ``--record``) started
 at 20:53, when A0's run had ended.
 
-The run had not ended when the work was handed in: it had passed 24 checks, ``drc`` among them, and was in its shift-mode slow-corner audit. B0's flat timing needs its netlist and parasitics and has not run.
+No other sign-off run ran beside it; the CI check of two clean clones
+and the hand-off builds above did::
+
+    hiu_top_b0: SIGNOFF OPEN (--record) in 154 min, machine memory at most 29750 MB
+
+    SIGNOFF OPEN hiu_top_b0 (not signed off): 27 passed; open: frozen, levels, goals; not applicable: antenna, rebuilt, faults, record
+
+The three open checks are the ``tool:`` rows of ``signoff/pending``:
+``frozen`` stops with "frozen.start is the final layout itself",
+``goals`` has no ``cells_added`` figure for the cells-touched goal, and
+``levels`` reads the bank's run as OPEN. The run wrote its figures to
+``runs/signoff.csv`` (setup +59.69 ps, hold +10.90 ps at FF, power
+202.33 mW, wire length 1,172,417 um; run 23's on the layout before the
+repair: +59.64 ps, +10.76 ps, 202.32 mW), with the two step-start
+figures, which the file did not yet hold for B0's top. IR drop is 1.46%,
+cell area 12,301 um2, and ``drc`` marks no rule outside the stock list
+(815,916 stock markers, as on A0's top, whose layout this is).
+
+B0's flat timing (``make own-b0-flat-timing``) on this run's netlist and
+parasitics at 1,000 ps meets setup at +36.46 ps (SS) and hold at +6.97 ps
+(FF) in both modes (run 23: +36.7 and +7.0 ps).
 
 What this run leaves open
 -------------------------
@@ -159,6 +179,6 @@ What this run leaves open
 - The runs were made one configuration at a time on a rebuilt build
   folder, not as one ``make signoff`` from a clean clone: release 1.1 is
   not made by them.
-- B0 stays OPEN under its four ``tool:`` rows.
+- B0 stays OPEN under its four ``tool:`` rows, and nothing else.
 - C0's top hold at FF (+2.69 ps at sign-off, +2.71 ps flat) lies under its
   hold repair's 5 ps margin; it is met.

@@ -87,7 +87,7 @@ run commit        level   REG.  stage reached         WNS (ps)  TNS (ns)  hold  
 33  8fd5fc6      bank    76    A0 release (PASS)     +97.9     0         +5.7   0          0      record 18 of 18                :doc:`r26_repaired_tops_pass`
 33  8fd5fc6      top     76    A0 release (PASS)     +78.4     0         +10.9  0          0      record 20 of 20                :doc:`r26_repaired_tops_pass`
 33  8fd5fc6      bank    76    B0 sign-off (OPEN)    +60.6     0         +5.7   0          0      tool: rows stay                :doc:`r26_repaired_tops_pass`
-33  8fd5fc6      top     76    B0 sign-off           --        --        --     --         --     not ended at hand-in           :doc:`r26_repaired_tops_pass`
+33  8fd5fc6      top     76    B0 sign-off (OPEN)    +59.7     0         +10.9  0          0      tool: rows stay                :doc:`r26_repaired_tops_pass`
 33  8fd5fc6      bank    76    C0 release (PASS)     +48.6     0         +3.8   0          0      record 18 of 18                :doc:`r26_repaired_tops_pass`
 33  8fd5fc6      top     76    C0 sign-off (PASS)    +58.9     0         +2.69  0          0      10,914 um2, 201.58 mW          :doc:`r26_repaired_tops_pass`
 === ============ ======= ===== ===================== ========= ========= ====== ========== ====== ============================== ===============================
